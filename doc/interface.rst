@@ -1,0 +1,149 @@
+Porphyry-CSIE interface
+=======================
+
+This document gives everything that can be seen at the ports and registers of
+``csie``. The function behind it is in the specification (Porphyry-CSIE
+specification).
+
+Ports
+-----
+
+==================  ===  =====  ========  ===============================================
+port                dir  width  clock     description
+==================  ===  =====  ========  ===============================================
+clk                 in   1               core clock, 740.7 ps
+axi_clk             in   1               AXI clock, clk divided by two, rising edges
+                                          aligned
+rst_n               in   1      async     clk domain reset, active low
+axi_rst_n           in   1      async     axi_clk domain reset, active low
+elem_valid          in   1      clk       element beat valid
+elem_ready          out  1      clk       element beat accepted when valid is also high
+elem_data           in   128    clk       four antennas, antenna a: I [32a+15:32a],
+                                          Q [32a+31:32a+16]
+elem_last           in   1      clk       last beat of the occasion
+rpt_valid           out  1      clk       report word valid
+rpt_ready           in   1      clk       report word accepted when valid is also high
+rpt_data            out  64     clk       report word
+rpt_last            out  1      clk       last word of the report
+s_axi_awaddr        in   14     axi_clk   write address (bits 1:0 ignored)
+s_axi_awprot        in   3      axi_clk   ignored
+s_axi_awvalid       in   1      axi_clk
+s_axi_awready       out  1      axi_clk
+s_axi_wdata         in   32     axi_clk
+s_axi_wstrb         in   4      axi_clk   byte enables
+s_axi_wvalid        in   1      axi_clk
+s_axi_wready        out  1      axi_clk
+s_axi_bresp         out  2      axi_clk   0 OKAY, 2 SLVERR
+s_axi_bvalid        out  1      axi_clk
+s_axi_bready        in   1      axi_clk
+s_axi_araddr        in   14     axi_clk   read address (bits 1:0 ignored)
+s_axi_arprot        in   3      axi_clk   ignored
+s_axi_arvalid       in   1      axi_clk
+s_axi_arready       out  1      axi_clk
+s_axi_rdata         out  32     axi_clk
+s_axi_rresp         out  2      axi_clk   0 OKAY, 2 SLVERR
+s_axi_rvalid        out  1      axi_clk
+s_axi_rready        in   1      axi_clk
+irq                 out  1      axi_clk   IRQ_STATUS.done and CTRL.irq_enable
+scan_en             in   1               scan shift enable, 0 in operation
+scan_in             in   16              scan chain inputs
+scan_out            out  16              scan chain outputs, 0 in the RTL
+==================  ===  =====  ========  ===============================================
+
+Both streams follow the valid/ready rule: a beat or word moves on a rising
+clk edge where valid and ready are both high. A source may not withdraw
+valid or change its data before the transfer. Stream inputs and outputs are
+registered at the boundary. elem_ready comes from a two-entry skid buffer, so
+it may fall while a beat is offered. rpt_ready drives the load enable of the
+report output register directly, so every word moves exactly once and the
+sink may hold rpt_ready low for any time.
+
+Register map
+------------
+
+Addresses are byte addresses of 32-bit registers. A write honours the byte
+enables. A write to a read-only or unmapped address has no effect and is
+answered SLVERR. A read of an unmapped address returns 0 with SLVERR.
+
+=======  ============  ======  ======  ========  ================================================
+address  name          access  domain  reset     fields
+=======  ============  ======  ======  ========  ================================================
+0x0000   ID            RO      axi     43534945  identification
+0x0004   CTRL          RW      axi     0         [0] enable, [1] irq_enable
+0x0008   STATUS        RO      clk     0         [2:0] state (0 idle, 1 accumulate, 2 beam,
+                                                 3 delay, 4 report), [3] ready, [4] cfg_error,
+                                                 [5] len_error, [15:8] LANES
+0x000C   IRQ_STATUS    RW1C    axi     0         [0] done
+0x0010   PRB_START     RW      axi     0         [8:0]
+0x0014   N_PRB         RW      axi     1         [8:0]
+0x0018   SB_SIZE       RW      axi     0         [1:0] P = 4, 8, 16, 32
+0x001C   SCALE         RW      axi     0         [3:0]
+0x0020   PANEL         RW      axi     0         [1:0] (4,4), (8,2), (16,1)
+0x0024   NUM_DELAYS    RW      axi     1         [2:0] M
+0x0030   C_INIT0       RW      axi     0         [30:0] symbol 0
+0x0034   C_INIT1       RW      axi     0         [30:0] symbol 1
+0x0038   C_INIT2       RW      axi     0         [30:0] symbol 2
+0x003C   C_INIT3       RW      axi     0         [30:0] symbol 3
+0x0040   OCC_COUNT     RO      clk     0         [15:0] occasions completed, wraps
+0x2000   COV           RO      clk     -         entry k at 0x2000 + 8k: I at +0, Q at +4,
+ ..                                              k = 0..527 (up to 0x307C)
+=======  ============  ======  ======  ========  ================================================
+
+Unused bits read 0. STATUS.ready is 1 in idle when CTRL.enable is 1, the
+configuration is in range and the generators are positioned. cfg_error is
+1 while the live configuration is out of range. len_error is described in
+the specification (Exceptional cases).
+
+Access rules
+~~~~~~~~~~~~
+
+The slave carries one transaction at a time.
+
+==================================================  ==============================================
+situation                                           outcome
+==================================================  ==============================================
+write address and data in different cycles          the write waits for both
+write and read offered in the same cycle            the write is carried out first, so a read of
+                                                    the same register returns the new value
+read of STATUS, OCC_COUNT or COV                    crosses to the clk domain and back; rvalid
+                                                    follows a few cycles later
+COV read in accumulate or beam                      SLVERR, data 0
+COV read in idle, delay or report                   the entry's current value
+configuration write during an occasion              stored at once, used from the next occasion
+any clk-domain access while rst_n is asserted       SLVERR, data 0
+clk-domain access pending when rst_n is asserted    SLVERR, never carried out
+access in progress when axi_rst_n is asserted       dropped; no response
+IRQ_STATUS write with bit 0 set                     clears done; a done event in the same cycle
+                                                    wins
+==================================================  ==============================================
+
+Report words
+------------
+
+An occasion sends 2 + 4M words. Unused bits are 0.
+
+=====================  =============================================================
+word                   contents
+=====================  =============================================================
+0 (header)             [7:0] beam 0, [15:8] beam 1, [23:16] beam 2, [31:24] beam 3,
+                       [36:32] tau_0, [41:37] tau_1, [46:42] tau_2, [51:47] tau_3
+                       (0 for j >= M), [54:52] M, [59:55] N_SB, [61:60] PANEL
+1 (references)         [5a+4:5a] r_a, the index k of antenna a's reference
+2 + aM + w             antenna a, w = 0..M-1: coefficient k = 8w + s in byte s,
+                       [8s+2:8s] amplitude, [8s+6:8s+3] phase
+=====================  =============================================================
+
+Beam indices, delays and coefficient order are defined in the specification.
+rpt_last is 1 on the last word only.
+
+Resets
+------
+
+Both resets are asynchronous at the pin and active low. rst_n must stay low
+for at least 16 clk cycles and axi_rst_n for at least 8 axi_clk cycles, with
+the clocks running. From the moment a reset is asserted, the handshake
+outputs of its domain are low: elem_ready and rpt_valid for rst_n, and
+s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid and
+irq for axi_rst_n. The effect of each reset alone is in the specification
+(Clocks and resets). An access may start in the first cycle after its reset
+ends.

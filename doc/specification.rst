@@ -1,0 +1,431 @@
+Porphyry-CSIE specification
+===========================
+
+Porphyry-CSIE is the Type-II CSI-RS channel estimator of one carrier group.
+It despreads the 32 CSI-RS ports on four receive antennas, accumulates the
+32-port Hermitian covariance over an occasion, keeps the subband channels,
+chooses four orthogonal DFT beams from the covariance, compresses the subband
+channels on those beams into a few delay bases and sends the quantized
+coefficients back to the receiver partition as 64-bit report words.
+
+The block is one flat ASAP7 macro with the top module ``csie``. Everything
+seen at the ports and registers is specified in the interface document
+(Porphyry-CSIE interface). This document gives the function bit for bit, the
+clocking and reset behaviour, the structure and the physical plan. The Python
+model in ``model/`` follows it exactly and is the reference of the testbench.
+
+Notation
+--------
+
+All arithmetic is on integers. ``x >> s`` is an arithmetic right shift
+(rounding toward minus infinity). ``sat_n(x)`` limits ``x`` to the range of an
+n-bit two's complement number, -2^(n-1) to 2^(n-1)-1. ``rnd(x, s)`` divides by
+2^s and rounds half away from zero: for s = 0 it is x, otherwise it is
+``sign(x) * ((|x| + 2^(s-1)) >> s)``. A complex value is a pair (I, Q) and
+``conj`` negates Q. "Ties go to the lower index" applies to every choice of a
+maximum below.
+
+Configuration
+-------------
+
+The configuration is written over AXI4-Lite (register map in the interface
+document) and shadowed at the first accepted element beat of an occasion.
+
+==========  =======  =====================================================
+field       range    meaning
+==========  =======  =====================================================
+PRB_START   0..274   first PRB of the band on the carrier grid
+N_PRB       1..273   PRBs in the occasion, PRB_START + N_PRB <= 275
+SB_SIZE     0..3     subband size P = 4, 8, 16 or 32 PRBs
+SCALE       0..15    right shift applied to the despread sums
+PANEL       0..2     (N1, N2) = (4, 4), (8, 2) or (16, 1)
+NUM_DELAYS  1..4     M, the number of kept delays, at most N_SB
+C_INIT[t]   31 bits  Gold sequence initialisation of CSI-RS symbol t (0..3)
+==========  =======  =====================================================
+
+The number of subbands is
+``N_SB = floor((PRB_START + N_PRB - 1) / P) - floor(PRB_START / P) + 1``.
+The configuration is in range when every field is in its range, N_SB <= 19
+and 1 <= M <= min(4, N_SB). Out of range, the block accepts no element beat
+and reports the error in STATUS.
+
+Element stream and despreading
+------------------------------
+
+An occasion carries exactly N_PRB PRBs of 32 beats each. Beat e (0..31) of a
+PRB belongs to CDM group g = e div 8, CSI-RS symbol t = (e mod 8) div 2 and
+subcarrier k' = e mod 2. Beat 32 N_PRB - 1 is the last beat, and elem_last is
+expected on it and on no other beat (see Exceptional cases).
+
+Pilots
+~~~~~~
+
+Each symbol t has its own Gold sequence c_t(n), with
+
+- x1(0) = 1, x1(1..30) = 0, x1(n+31) = x1(n+3) xor x1(n),
+- x2(i) = bit i of C_INIT[t] for i = 0..30,
+  x2(n+31) = x2(n+3) xor x2(n+2) xor x2(n+1) xor x2(n),
+- c_t(n) = x1(n + 1600) xor x2(n + 1600).
+
+The element of PRB r of the occasion (absolute PRB N = PRB_START + r),
+symbol t and subcarrier k' uses the pilot index m = 2N + k' and the sign pair
+pI = 1 - 2 c_t(2m), pQ = 1 - 2 c_t(2m+1). All four CDM groups of a PRB use
+the same pilots. The scale 1/sqrt(2) of the QPSK pilot is left out.
+
+The generators are brought to sequence position 4 PRB_START while the block
+is idle: x1 starts from its constant state at 1600, x2 takes a fixed
+1600-step jump (a 31 x 31 XOR matrix applied to C_INIT[t]), and both then step
+several positions a cycle. This finishes within 200 clk cycles of the last
+write to PRB_START or a C_INIT register, and elem_ready stays low until it has
+finished, so no warm-up falls inside an occasion.
+
+Despreading
+~~~~~~~~~~~
+
+For antenna a (0..3) the element y = (yI, yQ) is elem_data[32a+15:32a] and
+elem_data[32a+31:32a+16], both 16-bit two's complement. The pilot is removed
+by ``d = (yI pI + yQ pQ, yQ pI - yI pQ)`` (18 bits).
+
+Port s (0..7) of CDM group g is port p = 8g + s. Its cover code is
+w(s, t, k') = wf(s mod 2, k') wt(s div 2, t) with
+
+- wf(0, k') = +1, wf(1, k') = +1 for k' = 0 and -1 for k' = 1,
+- wt(0, t) = (+1, +1, +1, +1), wt(1, t) = (+1, -1, +1, -1),
+  wt(2, t) = (+1, +1, -1, -1), wt(3, t) = (+1, -1, -1, +1).
+
+The despread sum of port p on antenna a is D = sum over the eight beats of
+the group of w(s, t, k') d (21 bits, exact). The channel estimate is
+``h = (sat_10(rnd(D_I, SCALE)), sat_10(rnd(D_Q, SCALE)))``.
+
+A vector is one antenna's 32 estimates of one PRB. Vectors enter the
+covariance in the order PRB 0 antenna 0, PRB 0 antenna 1, ..., PRB 0 antenna
+3, PRB 1 antenna 0 and so on.
+
+Covariance
+----------
+
+The covariance has 528 entries R(i, j), 0 <= i <= j <= 31, numbered in
+row-major upper-triangle order, ``k(i, j) = 32 i - i (i - 1) / 2 + (j - i)``.
+Each entry is a pair of 32-bit two's complement values, zero at the start of
+an occasion. For every vector h, in the order above,
+
+- R_I(i, j) = sat_32(R_I(i, j) + hI_i hI_j + hQ_i hQ_j),
+- R_Q(i, j) = sat_32(R_Q(i, j) + hQ_i hI_j - hI_i hQ_j).
+
+Each addition saturates on its own, so the order of the vectors is part of
+the definition. The product is at most 21 bits.
+
+Lane table
+~~~~~~~~~~
+
+The parameter LANES (8, 11, 12 or 16) gives S = 528 / LANES slots a vector.
+Entry k belongs to one lane at one slot, and slot c of a lane is held at word
+c of its accumulator SRAM.
+
+- LANES = 16: lane l holds row l at slots 0..31-l (R(l, l+c)) and row 31-l at
+  slots 32-l..32 (R(31-l, c-1)).
+- LANES = 8: lane l holds rows l, 31-l, 15-l and 16+l, in that order, each
+  row from its diagonal entry onwards.
+- LANES = 11 or 12: entry k is held by lane k mod LANES at slot k div LANES.
+
+Subband sums
+------------
+
+With P the subband size, PRB r of the occasion lies in subband
+``sb(r) = floor((PRB_START + r) / P) - floor(PRB_START / P)``, and cnt(n) is
+the number of PRBs of the occasion in subband n. The first and the last
+subband can be partial. The subband sum of antenna a, port p and subband n is
+the exact sum of the estimates h of that antenna and port over the PRBs of
+the subband (16-bit two's complement, at most 32 x 512 in size). The average
+is ``hbar = sat_10(rnd(sum x RECIP(cnt(n)), 15))`` for I and Q apart, with
+``RECIP(c) = floor(32768 / c + 1/2)`` for c = 1..32.
+
+Beam choice
+-----------
+
+Each polarization holds N1 N2 = 16 ports. Port p (0..15) of a polarization
+sits at array position p1 = p div N2, p2 = p mod N2. The oversampling is O1 =
+4, and O2 = 4 for N2 > 1, O2 = 1 for N2 = 1. Beam (m1, m2), m1 in
+0..N1 O1 - 1, m2 in 0..N2 O2 - 1, has the index b = m1 N2 O2 + m2 (0..255).
+
+Phase table
+~~~~~~~~~~~
+
+COS(k) = rnd-to-nearest(127 cos(2 pi k / 64)) and SIN(k) likewise with sin,
+for k = 0..63 (no value lies on a half). Beam (m1, m2) gives the port offset
+(d1, d2) the phase index
+``phi(m, d) = (m1 d1 (64 / (N1 O1)) + m2 d2 (64 / (N2 O2))) mod 64``.
+
+Lag sums and scores
+~~~~~~~~~~~~~~~~~~~
+
+The co-polar sum of ports p <= q (0..15) is A(p, q) = R(p, q) + R(16+p, 16+q)
+(exact). Its lag is d = (q1 - p1, q2 - p2). The lag sum C(d) is the exact sum
+of A(p, q) over all p <= q with lag d, and CT(d) = C(d) >> 8 for I and Q
+apart. There are 25, 23 and 16 lags for the three panels. The score of beam m
+is
+
+``score(m) = sum over lags of w(d) (CT_I(d) COS(phi) - CT_Q(d) SIN(phi))``
+
+with w(0, 0) = 1 and w(d) = 2 for every other lag. This is b^H (R_AA + R_BB) b
+up to scale.
+
+Greedy choice
+~~~~~~~~~~~~~
+
+Beam 0 is the beam with the highest score. It fixes the orthogonal group
+(q1, q2) = (m1 mod O1, m2 mod O2), whose N1 N2 members are the beams with
+m1 mod O1 = q1 and m2 mod O2 = q2. Beams 1, 2 and 3 are the three highest
+scores of the rest of that group, in descending order. Ties go to the lower
+beam index throughout.
+
+Delay compression
+-----------------
+
+Projection
+~~~~~~~~~~
+
+For antenna a, polarization u (0, 1), chosen beam i (0..3) with (m1, m2) and
+subband n, with phi_p = phi(m, (p1, p2)) and hbar the average of port
+16u + p,
+
+``x = sum over p of (COS(phi_p) hbar_I + SIN(phi_p) hbar_Q, COS(phi_p) hbar_Q - SIN(phi_p) hbar_I)``
+
+and xT = x >> 7 for I and Q apart.
+
+Transform
+~~~~~~~~~
+
+For delay tau = 0..N_SB - 1, with r = (tau n) mod N_SB,
+TC = rnd-to-nearest(127 cos(2 pi r / N_SB)) and TS likewise with sin (values
+on a half round away from zero),
+
+``Y = sum over n of (xT_I TC + xT_Q TS, xT_Q TC - xT_I TS)``
+
+and the coefficient YT = (sat_16(Y_I >> 10), sat_16(Y_Q >> 10)).
+
+Delay choice
+~~~~~~~~~~~~
+
+The power of delay tau is P(tau), the sum of YT_I^2 + YT_Q^2 over the 32
+combinations of antenna, polarization and beam. The M kept delays tau_0 to
+tau_(M-1) are the M highest powers in descending order, ties to the lower
+delay. Antenna a has 8M coefficients c(a, k) = YT(a, u, i, tau_j) with
+k = (4u + i) M + j.
+
+Quantization
+------------
+
+For each antenna a, with pk = c_I^2 + c_Q^2 of each coefficient, the
+reference r_a is the coefficient with the highest pk (ties to the lower k).
+
+- Amplitude: 7 if pk = 0, else the smallest t in 0..6 with pk 2^(t+1) > p_ref,
+  else 7. The reference itself gets 0.
+- Phase: z = c conj(c_ref), x = z_I, y = z_Q, ax = |x|, ay = |y|. If x = y = 0
+  the phase is 0. Otherwise the sector s (0..4) is, for ay <= ax: 0 if
+  256 ay < 51 ax, else 1 if 256 ay < 171 ax, else 2; and for ay > ax: 4 if
+  256 ax < 51 ay, else 3 if 256 ax < 171 ay, else 2. The phase is s for
+  x >= 0, y >= 0; 8 - s for x < 0, y >= 0; 8 + s for x < 0, y < 0; and
+  (16 - s) mod 16 for x >= 0, y < 0. The reference itself gets 0.
+
+The report is 2 + 4M words. Their format is in the interface document.
+
+Occasion sequence
+-----------------
+
+==========  ============================================  =============================
+state       work                                          elem_ready
+==========  ============================================  =============================
+idle        generators positioned, configuration live     1 when enabled, in range and
+                                                          positioned
+accumulate  despreader, lanes and subband sums            1 while the input has room
+beam        beam engine reads the covariance              0
+delay       delay engine reads the subband sums           0
+report      quantizer and report stream                   0
+==========  ============================================  =============================
+
+The first accepted beat moves idle to accumulate and shadows the
+configuration. After the last vector has been written into the accumulators
+the beam engine runs, then the delay engine, then the quantizer, whose words
+leave on the report stream. The block returns to idle when the last report
+word has been accepted, counts the occasion in OCC_COUNT and sets
+IRQ_STATUS.done. The covariance stays readable over AXI until the next
+occasion's first beat is accepted.
+
+Throughput
+~~~~~~~~~~
+
+One vector takes S cycles of the lanes, so a PRB takes 4S cycles, 132 at 16
+lanes, and the element stream is throttled to 32 beats in every 4S cycles. A
+273-PRB occasion accepts its last beat after about 272 x 4S + 40 cycles,
+35,940 at 16 lanes. The goal is occasion_cycles x LANES at most 584,000.
+
+Exceptional cases
+-----------------
+
+=============================================  ====================================================
+case                                           outcome
+=============================================  ====================================================
+elem_last on a beat other than the last        STATUS.len_error is set, the beat is used as data
+last beat without elem_last                    STATUS.len_error is set, the occasion ends normally
+configuration out of range                     elem_ready stays low, STATUS.cfg_error is 1
+configuration written mid-occasion             takes effect at the next occasion
+AXI covariance read in accumulate or beam      SLVERR, data 0
+AXI covariance read in idle, delay or report   the entry as last written
+=============================================  ====================================================
+
+len_error is cleared at the first beat of the next occasion. A source that
+stops early leaves the block in accumulate until rst_n.
+
+Clocks and resets
+-----------------
+
+=======  ========  ==========  =====================================================
+clock    port      period      contents
+=======  ========  ==========  =====================================================
+clk      clk       740.7 ps    everything except the AXI slave and the
+                               configuration registers
+axi_clk  axi_clk   1481.4 ps   AXI4-Lite slave, configuration, IRQ_STATUS, irq
+=======  ========  ==========  =====================================================
+
+axi_clk is divided by two from the source of clk outside the block, with
+every rising edge of axi_clk on a rising edge of clk. Paths between the two
+clocks are timed as synchronous single-cycle paths. Configuration registers
+are read directly by the clk domain, and the clk domain's status, counters
+and covariance are reached from AXI through a request and acknowledge toggle
+pair.
+
+Each clock has its own active-low reset (rst_n, axi_rst_n), asynchronous at
+the pin. Each goes through a two-stage synchronizer built from DFFASRHQNx1 in
+its own domain, so the internal reset asserts at once and releases on a clock
+edge. Control state resets synchronously from the synchronizer output.
+Datapath registers and the SRAMs have no reset. Every handshake output
+(elem_ready, rpt_valid, s_axi_awready, s_axi_wready, s_axi_bvalid,
+s_axi_arready, s_axi_rvalid, irq) is its boundary register ANDed with its
+domain's synchronized reset, so no port accepts or offers a transfer from the
+moment its reset is asserted.
+
+=========  ============================  ===================================================
+reset      minimum length                effect of this reset alone
+=========  ============================  ===================================================
+rst_n      16 clk cycles, clocks running the occasion is abandoned and the block is idle with
+                                         the generators repositioned; no report word is sent;
+                                         the covariance and subband contents are undefined
+                                         until the next occasion's report; STATUS,
+                                         OCC_COUNT and len_error are cleared; a pending AXI
+                                         access to the clk domain is answered SLVERR, and
+                                         every such access is answered SLVERR while rst_n is
+                                         asserted; configuration is kept
+axi_rst_n  8 axi_clk cycles, clocks      the AXI slave is idle and the configuration and
+           running                       IRQ_STATUS return to their reset values
+                                         (CTRL.enable = 0); an occasion in progress finishes
+                                         on its shadowed configuration and sends its report
+=========  ============================  ===================================================
+
+16 clk cycles cover the two synchronizer stages, the lane pipeline (at most 9
+stages) and the toggle pair between the domains. Both halves of the toggle
+pair are cleared when either reset is asserted.
+
+Modes
+-----
+
+====== ========= ========= ======= ============================================
+mode   clk       axi_clk   scan_en use
+====== ========= ========= ======= ============================================
+func   740.7 ps  1481.4 ps 0       normal operation
+shift  10 ns     10 ns     1       scan shift through 16 chains at 100 MHz
+====== ========= ========= ======= ============================================
+
+Every register except the four synchronizer flops is a scan flop (SDFHx1,
+with QN only, so the chains invert). Chain 0 holds the axi_clk registers and
+chains 1 to 15 share the clk registers evenly, so that no chain mixes clocks.
+Chains are stitched by location after the first global placement, and none
+ends on a synchronizer's first stage. Clock gates are ICG cells behind
+csie_clock_gate with their test enable on scan_en.
+
+Structure
+---------
+
+===============  ======================================================
+module           function
+===============  ======================================================
+csie             top level, occasion state and readback routing
+csie_despread    pilot removal, cover codes, rounding to 10 bits
+csie_pilot       four Gold generators and their positioning
+csie_vector      one PRB of estimates and the 640-bit broadcast register
+csie_sequencer   occasion state, slot, antenna and PRB counters, lane control word
+csie_lane        operand selects, complex multiply, saturating accumulate
+csie_acc_ram     accumulator SRAM wrapper
+csie_subband     subband sums
+csie_sb_ram      subband SRAM wrapper
+csie_beam        lag sums, beam scores, greedy choice
+csie_delay       averages, projection, transform, delay choice
+csie_quant       quantizer and report stream
+csie_axi         AXI4-Lite slave
+csie_regs        configuration, status, IRQ and the toggle pair
+csie_clock_gate  ICG wrapper
+csie_sync        reset synchronizer
+===============  ======================================================
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Each lane has a fixed pipeline from the broadcast register to the
+accumulator write, of the same length in every lane, with no stall. The
+sequencer sends every lane one control word a cycle (slot, vector valid,
+first vector), which each lane registers at its own boundary. The broadcast
+register holds port p of the current vector at bits [20p+9:20p] (I) and
+[20p+19:20p+10] (Q).
+
+======  ===========================================================
+stage   work
+======  ===========================================================
+1       broadcast wire, operand selects
+2       radix-4 Booth recoding, partial products, first carry-save level
+3       carry-save reduction of Re and Im
+4       last carry-save levels, carry-propagate add into the product
+        register at the SRAM pins, SRAM read on the same edge
+5       saturating accumulate, SRAM write
+======  ===========================================================
+
+The accumulate add lies between the SRAM read data and the SRAM write data
+pins, so it has one cycle. The upper 11 bits of each 32-bit sum are chosen
+from precomputed increment and decrement of the read value on the carry out
+of bit 20, with saturation. While the first PRB of an occasion arrives each
+lane writes zeros to its S words, so no first-vector select sits in that
+loop. Slot c is read S cycles after its previous read and S - 1 cycles after
+its previous write, so no forwarding is needed while S >= 2.
+
+Memories
+~~~~~~~~
+
+===========  =====================  =====  ===================  =============================
+memory       macro                  count  word                 use
+===========  =====================  =====  ===================  =============================
+accumulator  fakeregfile_64x64      16     {Q[31:0], I[31:0]}   words 0..S-1, one entry each
+             (fakeregfile_128x64
+             at 8 lanes)
+subband      fakeram_256x128        4      four ports of        words 0..151 subband sums,
+                                           16-bit I and Q       152..255 coefficients
+===========  =====================  =====  ===================  =============================
+
+Subband SRAM a holds antenna a. The sum of port p and subband n is in word
+8n + (p div 4), slot s = p mod 4, with I at bits [32s+15:32s] and Q at
+[32s+31:32s+16]. The first PRB of a subband writes its word, and later PRBs
+read, add and write it, 16 accesses per antenna per PRB. Coefficient words
+from 152 on hold the delay engine's YT values in the same slot format.
+
+Both macros read on the clock edge that samples the address, and their data
+is valid after the clock-to-output delay of the macro's Liberty view. The
+fakeregfile has a read port (rclk, ren_in, raddr_in, rdata_out) and a write
+port with a bit mask (wclk, wen_in, waddr_in, wdata_in, wmask_in). The
+fakeram_256x128 has one port (clk, ce_in, we_in, addr_in, wd_in, rd_out) that
+reads when ce_in is 1 and we_in is 0.
+
+Readback bus
+~~~~~~~~~~~~
+
+Outside accumulate, the lanes' read ports serve a pipelined 64-bit readback
+bus that passes through the lanes. A request names an entry k, and the entry
+returns a fixed number of cycles later, in request order. The beam engine
+owns the bus in beam, and the AXI covariance window at other times.
