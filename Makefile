@@ -1,0 +1,39 @@
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+
+# leave LANES empty for the rtl default
+LANES ?=
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+RTL := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+SDC_FUNC := constraints/func.sdc
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: synth lint bench early equiv clean FORCE
+
+synth: $(BUILD)/synth/csie.v
+
+# a stage reruns when the content of its inputs or its settings change, not their dates
+$(BUILD)/synth.sha: FORCE
+	@scripts/stamp.sh $@ $(SYNTH_INPUTS) -- $(SYNTH_SETTINGS)
+
+lint:
+	$(run-lint)
+
+bench:
+	signoff run signoff/csie.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+
+early: $(BUILD)/synth/csie.v
+	signoff run signoff/csie.toml --early $(BUILD)/synth/csie.v --out $(BUILD)/signoff-early
+
+equiv: $(BUILD)/synth/csie.v
+	$(run-equiv)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/synth.sha $(BUILD)/lint $(BUILD)/signoff-bench $(BUILD)/signoff-early
