@@ -1,0 +1,97 @@
+Porphyry-CSIE design review
+===========================
+
+The architecture plan was reviewed before the RTL by readings that had only
+the requirements and the plan, each working concrete cases through the
+design. The table keeps every finding, the change that followed and the test
+or run that covers it. Test names are runs of the testbench (``+test=NAME``)
+or checks of the model (``model/check_model.py``) and of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - LANES that does not divide 528 (15 lanes need 36 slots for 35.2
+       entries, 589,680 lane cycles against the 584,000 goal)
+     - serious
+     - LANES is 8, 11, 12 or 16, with a row-pair table at 16 and 8 and a
+       general table at 11 and 12
+     - model check of the lane tables for every legal LANES; workload run
+       (occasion_cycles x lanes)
+   * - DR-2
+     - partial first or last subband averaged by the full subband size
+     - serious
+     - every subband sum is scaled by the reciprocal of its own PRB count
+     - workload run (273 PRBs at size 16), partial32, partialfirst
+   * - DR-3
+     - Gold sequence warm-up of 1,600 cycles inside the occasion
+     - serious
+     - generators are positioned while idle by a fixed jump and multi-step
+       advance, and elem_ready waits for them
+     - workload run (occasion_cycles); pilot run (C_INIT written, streaming
+       from the next cycle)
+   * - DR-4
+     - a registered rpt_ready moves a report word twice
+     - serious
+     - rpt_ready drives the load enable of the report register directly
+     - workload run (sink always ready); stalls run (random back-pressure)
+   * - DR-5
+     - the clk/AXI toggle pair split across the two resets repeats or loses
+       an access
+     - serious
+     - both halves are cleared by either reset, a pending clk access is
+       answered SLVERR
+     - resets run (each reset in each cycle of an access, access right after
+       each reset)
+   * - DR-6
+     - handshake outputs stay asserted into reset
+     - serious
+     - synchronizers with asynchronous clear, handshake outputs ANDed with the
+       synchronized reset
+     - resets run (reset at every phase of a transfer, checked by assertions)
+   * - DR-7
+     - resetting every register would cost about 17,000 cells
+     - serious
+     - only control state resets
+     - first synthesis, cell count by unit (runs/)
+   * - DR-8
+     - the accumulate loop has no margin for a first-vector select
+     - serious
+     - lanes zero their words while the first PRB arrives, upper bits chosen
+       from precomputed increment and decrement, SLVT adders
+     - placed timing of the loop (runs/); every covariance check from the
+       first PRB on
+   * - DR-9
+     - SB2 and SB3 faced the die edge, and no strap crossed the rotated
+       SRAMs' supply stripes
+     - serious
+     - SB2 and SB3 at R270, macro grid on M6 with M4 to M6 vias
+     - floorplan check (orientation and pin-edge facing); grid and IR checks
+       of the sign-off run
+   * - DR-10
+     - trees balanced at SS drift apart at FF and miss hold on crossings
+     - minor
+     - balance checked at SS and FF, crossing bits padded for hold
+     - hold at FF of the sign-off run on clk/axi_clk paths
+   * - DR-11
+     - M larger than N_SB accepted
+     - minor
+     - M is 1 to min(4, N_SB), larger is out of range
+     - config run (case badm)
+   * - DR-12
+     - the next occasion could overwrite coefficients still being quantized
+     - minor
+     - the next occasion starts after the last report word
+     - b2b run (back-to-back with report back-pressure)
+   * - DR-13
+     - occasion_cycles ends at the last accepted beat, before the drain
+     - minor
+     - the definition says so, and the same run reads back the whole
+       covariance
+     - workload run (528 entries read back)
