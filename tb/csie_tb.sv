@@ -1,0 +1,1711 @@
+`timescale 1ns/1ps
+
+module csie_tb;
+
+  // outputs are sampled this many ps before each rising edge
+  localparam int LEAD_PS = 20;
+
+  localparam int MAX_BEATS = 273 * 32;
+  localparam int COV_ENTRIES = 528;
+  localparam int MAX_WORDS = 18;
+
+  localparam logic [13:0] A_ID = 14'h0000;
+  localparam logic [13:0] A_CTRL = 14'h0004;
+  localparam logic [13:0] A_STATUS = 14'h0008;
+  localparam logic [13:0] A_IRQ = 14'h000C;
+  localparam logic [13:0] A_PRB_START = 14'h0010;
+  localparam logic [13:0] A_N_PRB = 14'h0014;
+  localparam logic [13:0] A_SB_SIZE = 14'h0018;
+  localparam logic [13:0] A_SCALE = 14'h001C;
+  localparam logic [13:0] A_PANEL = 14'h0020;
+  localparam logic [13:0] A_NUM_DELAYS = 14'h0024;
+  localparam logic [13:0] A_C_INIT0 = 14'h0030;
+  localparam logic [13:0] A_OCC_COUNT = 14'h0040;
+  localparam logic [13:0] A_COV = 14'h2000;
+
+  localparam logic [31:0] ID_VALUE = 32'h43534945;
+  localparam logic [1:0] OKAY = 2'd0;
+  localparam logic [1:0] SLVERR = 2'd2;
+
+  // ports
+
+  logic clk;
+  logic axi_clk;
+  logic rst_n;
+  logic axi_rst_n;
+  logic elem_valid;
+  logic elem_ready;
+  logic [127:0] elem_data;
+  logic elem_last;
+  logic rpt_valid;
+  logic rpt_ready;
+  logic [63:0] rpt_data;
+  logic rpt_last;
+  logic [13:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [13:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic irq;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  csie dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .elem_valid(elem_valid),
+    .elem_ready(elem_ready),
+    .elem_data(elem_data),
+    .elem_last(elem_last),
+    .rpt_valid(rpt_valid),
+    .rpt_ready(rpt_ready),
+    .rpt_data(rpt_data),
+    .rpt_last(rpt_last),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_awprot(s_axi_awprot),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_arprot(s_axi_arprot),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+
+  string test_name;
+  string cases_dir;
+  int seed;
+  int max_errors;
+  int error_count;
+  longint watchdog_cycles;
+  real period_ns;
+  int half_ps;
+  longint clk_cycle;
+  bit armed;
+  int lanes;
+
+  event drive_ev;
+  event sample_ev;
+  event axi_drive_ev;
+  event axi_sample_ev;
+
+  string phase = "reset";
+
+  task automatic note(input string what);
+    phase = what;
+    $display("%0d: %s", clk_cycle, what);
+  endtask
+
+  task automatic fail(input string reason);
+    error_count++;
+    $display("BENCH FAIL %s (test %s, cycle %0d, %0t)", reason, test_name, clk_cycle, $time);
+    if (error_count >= max_errors) begin
+      $fatal(1, "BENCH FAIL %s", reason);
+    end
+  endtask
+
+  // random numbers
+
+  logic [31:0] rng_main;
+  logic [31:0] rng_source;
+  logic [31:0] rng_sink;
+  logic [31:0] rng_axi;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] x);
+    logic [31:0] y;
+    y = x;
+    y = y ^ (y << 13);
+    y = y ^ (y >> 17);
+    y = y ^ (y << 5);
+    return y;
+  endfunction
+
+  function automatic logic [31:0] rand_main();
+    rng_main = xorshift(rng_main);
+    return rng_main;
+  endfunction
+
+  function automatic int rand_range(input int low, input int high);
+    return low + int'(rand_main() % (high - low + 1));
+  endfunction
+
+  // clocks
+
+  task automatic clock_loop();
+    forever begin
+      #((half_ps - LEAD_PS) * 1ps);
+      ->sample_ev;
+      if (!axi_clk) ->axi_sample_ev;
+      #(LEAD_PS * 1ps);
+      clk = 1'b1;
+      axi_clk = !axi_clk;
+      clk_cycle++;
+      #(half_ps * 1ps);
+      clk = 1'b0;
+      ->drive_ev;
+      if (axi_clk) ->axi_drive_ev;
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(drive_ev);
+  endtask
+
+  task automatic wait_axi_cycles(input int count);
+    repeat (count) @(axi_drive_ev);
+  endtask
+
+  // test cases
+
+  int case_beats[2];
+  int case_words[2];
+  logic [31:0] case_cfg[2][10];
+  logic [31:0] case_len_error[2];
+  logic [31:0] case_cfg_error[2];
+  string case_name[2];
+  logic [127:0] elem_mem[0:2*MAX_BEATS-1];
+  logic last_mem[0:2*MAX_BEATS-1];
+  logic [63:0] cov_mem[0:2*COV_ENTRIES-1];
+  logic [63:0] rpt_mem[0:2*MAX_WORDS-1];
+  logic [31:0] cfg_mem[0:9];
+  logic [31:0] meta_mem[0:3];
+
+  function automatic int n_sb_of(input logic [31:0] prb_start, input logic [31:0] n_prb, input logic [31:0] sb_size);
+    int p;
+    p = 4 << sb_size[1:0];
+    return (int'(prb_start) + int'(n_prb) - 1) / p - int'(prb_start) / p + 1;
+  endfunction
+
+  task automatic load_case(input int slot, input string name);
+    string path;
+    path = {cases_dir, "/", name, "/"};
+    case_name[slot] = name;
+    meta_mem[3] = 32'hA5A5_0F0F;
+    $readmemh({path, "meta.hex"}, meta_mem, 0, 3);
+    if (meta_mem[3] === 32'hA5A5_0F0F || $isunknown(meta_mem[3])) fail({"case ", name, ": meta.hex short or missing"});
+    cfg_mem[9] = 32'hA5A5_0F0F;
+    $readmemh({path, "cfg.hex"}, cfg_mem, 0, 9);
+    if (cfg_mem[9] === 32'hA5A5_0F0F || $isunknown(cfg_mem[9])) fail({"case ", name, ": cfg.hex short or missing"});
+    for (int i = 0; i < 10; i++) case_cfg[slot][i] = cfg_mem[i];
+    case_beats[slot] = int'(meta_mem[0]);
+    case_words[slot] = int'(meta_mem[1]);
+    case_len_error[slot] = meta_mem[2];
+    case_cfg_error[slot] = meta_mem[3];
+    if (case_beats[slot] > MAX_BEATS || case_words[slot] > MAX_WORDS) fail({"case ", name, ": meta.hex out of range"});
+    if (case_cfg_error[slot] == 0) begin
+      if (case_beats[slot] != 32 * int'(cfg_mem[1])) fail({"case ", name, ": beats differ from 32 N_PRB"});
+      if (case_words[slot] != 2 + 4 * int'(cfg_mem[5])) fail({"case ", name, ": report words differ from 2 + 4M"});
+      elem_mem[slot*MAX_BEATS+case_beats[slot]-1] = {4{32'h5A5A_C3C3}};
+      $readmemh({path, "elem.hex"}, elem_mem, slot * MAX_BEATS, slot * MAX_BEATS + case_beats[slot] - 1);
+      if (elem_mem[slot*MAX_BEATS+case_beats[slot]-1] === {4{32'h5A5A_C3C3}}) fail({"case ", name, ": elem.hex short"});
+      $readmemh({path, "last.hex"}, last_mem, slot * MAX_BEATS, slot * MAX_BEATS + case_beats[slot] - 1);
+      cov_mem[slot*COV_ENTRIES+COV_ENTRIES-1] = {2{32'h5A5A_C3C3}};
+      $readmemh({path, "cov.hex"}, cov_mem, slot * COV_ENTRIES, slot * COV_ENTRIES + COV_ENTRIES - 1);
+      if (cov_mem[slot*COV_ENTRIES+COV_ENTRIES-1] === {2{32'h5A5A_C3C3}}) fail({"case ", name, ": cov.hex short"});
+      rpt_mem[slot*MAX_WORDS+case_words[slot]-1] = {2{32'h5A5A_C3C3}};
+      $readmemh({path, "rpt.hex"}, rpt_mem, slot * MAX_WORDS, slot * MAX_WORDS + case_words[slot] - 1);
+      if (rpt_mem[slot*MAX_WORDS+case_words[slot]-1] === {2{32'h5A5A_C3C3}}) fail({"case ", name, ": rpt.hex short"});
+    end
+  endtask
+
+  // resets
+
+  int rst_count;
+  int axi_rst_count;
+  longint rst_assert_cycle;
+
+  always @(negedge rst_n) begin
+    rst_count++;
+    elem_valid = 1'b0;
+    if (armed) begin
+      #10ps;
+      if (elem_ready !== 1'b0 || rpt_valid !== 1'b0)
+        fail($sformatf("elem_ready %b, rpt_valid %b 10 ps after rst_n asserted, expected 0", elem_ready, rpt_valid));
+    end
+  end
+
+  always @(negedge axi_rst_n) begin
+    axi_rst_count++;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    if (armed) begin
+      #10ps;
+      if ({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== 6'b0)
+        fail($sformatf("awready wready bvalid arready rvalid irq %b 10 ps after axi_rst_n asserted, expected 0",
+                       {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq}));
+    end
+  end
+
+  // assert at a random point of the next clk cycle, away from both edges and the sample point
+  task automatic reset_offset();
+    int offset;
+    @(posedge clk);
+    offset = rand_range(30, 2 * half_ps - LEAD_PS - 30);
+    if (offset > half_ps - 30 && offset < half_ps + 30) offset = half_ps + 30;
+    #(offset * 1ps);
+  endtask
+
+  task automatic pulse_reset(input bit core, input bit axi, input int core_cycles, input int axi_cycles);
+    reset_offset();
+    if (core) rst_n = 1'b0;
+    if (axi) axi_rst_n = 1'b0;
+    if (core) rst_assert_cycle = clk_cycle;
+    fork
+      if (core) begin
+        repeat (core_cycles) @(posedge clk);
+        reset_offset_release();
+        rst_n = 1'b1;
+      end
+      if (axi) begin
+        repeat (axi_cycles) @(posedge axi_clk);
+        reset_offset_release();
+        axi_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  task automatic reset_offset_release();
+    int offset;
+    offset = rand_range(30, half_ps - 30);
+    #(offset * 1ps);
+  endtask
+
+  // element source
+
+  int elem_gap_pct;
+  bit stream_abort;
+  int beats_accepted;
+  int pending_reports;
+  bit elem_forbidden;
+  longint occ_first_beat;
+  longint occ_last_beat;
+  longint occ_first_rpt;
+  bit occ_reported;
+  int occ_count_expected;
+
+  logic [63:0] rpt_expect[$];
+  string rpt_label[$];
+  bit rpt_final[$];
+
+  task automatic drive_idle_elem();
+    elem_valid = 1'b0;
+    rng_source = xorshift(rng_source);
+    elem_data = {rng_source, ~rng_source, rng_source ^ 32'h1234_5678, rng_source + 32'h9E37_79B9};
+    elem_last = rng_source[7];
+  endtask
+
+  task automatic queue_report(input int slot);
+    for (int w = 0; w < case_words[slot]; w++) begin
+      rpt_expect.push_back(rpt_mem[slot*MAX_WORDS+w]);
+      rpt_label.push_back($sformatf("word %0d of case %s", w, case_name[slot]));
+      rpt_final.push_back(w == case_words[slot] - 1);
+    end
+  endtask
+
+  task automatic new_occasion();
+    stream_abort = 1'b0;
+    beats_accepted = 0;
+    occ_first_beat = -1;
+    occ_last_beat = -1;
+    occ_first_rpt = -1;
+    occ_reported = 1'b0;
+  endtask
+
+  // streams one occasion and returns early on abort_stream
+  task automatic stream_case(input int slot);
+    int beat;
+    bit offering;
+    int base;
+    longint progress;
+    base = slot * MAX_BEATS;
+    beat = 0;
+    offering = 1'b0;
+    new_occasion();
+    queue_report(slot);
+    progress = clk_cycle;
+    while (beat < case_beats[slot]) begin
+      @(drive_ev);
+      if (stream_abort) break;
+      if (clk_cycle - progress > 20000) begin
+        fail($sformatf("case %s: no element beat accepted for 20000 clk cycles after beat %0d", case_name[slot], beat));
+        break;
+      end
+      if (!offering) begin
+        rng_source = xorshift(rng_source);
+        if (elem_gap_pct == 0 || (rng_source % 100) >= elem_gap_pct) begin
+          elem_valid = 1'b1;
+          elem_data = elem_mem[base+beat];
+          elem_last = last_mem[base+beat];
+          offering = 1'b1;
+        end else begin
+          drive_idle_elem();
+        end
+      end
+      @(sample_ev);
+      if (stream_abort) break;
+      if (elem_valid && elem_ready === 1'b1) begin
+        if (beat == 0) occ_first_beat = clk_cycle;
+        beat++;
+        beats_accepted = beat;
+        offering = 1'b0;
+        progress = clk_cycle;
+        if (beat == case_beats[slot]) begin
+          occ_last_beat = clk_cycle;
+          pending_reports++;
+        end
+      end
+    end
+    @(drive_ev);
+    drive_idle_elem();
+  endtask
+
+  task automatic abort_stream();
+    stream_abort = 1'b1;
+  endtask
+
+  // report sink and clk-side checks
+
+  int rpt_ready_pct;
+  bit rpt_hold;
+  int rpt_words_seen;
+  bit hold_rpt;
+  logic [63:0] held_rpt_data;
+  logic held_rpt_last;
+  int held_rst_count;
+
+  task automatic sink_loop();
+    forever begin
+      @(drive_ev);
+      rng_sink = xorshift(rng_sink);
+      rpt_ready = !rpt_hold && (rpt_ready_pct >= 100 || (rng_sink % 100) < rpt_ready_pct);
+    end
+  endtask
+
+  task automatic clear_expectations();
+    rpt_expect.delete();
+    rpt_label.delete();
+    rpt_final.delete();
+    pending_reports = 0;
+  endtask
+
+  task automatic clk_monitor();
+    forever begin
+      @(sample_ev);
+      if (!armed) continue;
+      if (!rst_n) begin
+        if (elem_ready !== 1'b0 || rpt_valid !== 1'b0) fail("elem_ready or rpt_valid high while rst_n asserted");
+        hold_rpt = 1'b0;
+        continue;
+      end
+      if ($isunknown({elem_ready, rpt_valid})) fail("elem_ready or rpt_valid unknown after reset");
+      if (hold_rpt && held_rst_count == rst_count) begin
+        if (rpt_valid !== 1'b1 || rpt_data !== held_rpt_data || rpt_last !== held_rpt_last)
+          fail("report word changed or withdrawn before it was accepted");
+      end
+      if (elem_valid && elem_ready === 1'b1) begin
+        if (elem_forbidden) fail("element beat accepted while the configuration is out of range or the block disabled");
+        if (pending_reports > 0) fail("element beat accepted before the previous report was sent");
+      end
+      if (rpt_valid === 1'b1) begin
+        if (occ_first_rpt < 0) occ_first_rpt = clk_cycle;
+        if ($isunknown({rpt_data, rpt_last})) fail("report word or rpt_last unknown while rpt_valid");
+      end
+      if (rpt_valid === 1'b1 && rpt_ready) begin
+        rpt_words_seen++;
+        if (rpt_expect.size() == 0) begin
+          fail($sformatf("unexpected report word %h", rpt_data));
+        end else begin
+          if (rpt_data !== rpt_expect[0]) fail($sformatf("report %s: expected %h, got %h", rpt_label[0], rpt_expect[0], rpt_data));
+          if (rpt_last !== rpt_final[0]) fail($sformatf("report %s: rpt_last %b", rpt_label[0], rpt_last));
+          if (rpt_final[0]) begin
+            if (pending_reports > 0) pending_reports--;
+            occ_count_expected++;
+            occ_reported = 1'b1;
+          end
+          void'(rpt_expect.pop_front());
+          void'(rpt_label.pop_front());
+          void'(rpt_final.pop_front());
+        end
+      end
+      hold_rpt = rpt_valid === 1'b1 && !rpt_ready;
+      held_rpt_data = rpt_data;
+      held_rpt_last = rpt_last;
+      held_rst_count = rst_count;
+    end
+  endtask
+
+  task automatic wait_report_done(input string what);
+    longint start;
+    start = clk_cycle;
+    while (rpt_expect.size() != 0) begin
+      @(drive_ev);
+      if (clk_cycle - start > 200000) begin
+        fail({"report not complete: ", what});
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_first_beat();
+    while (occ_first_beat < 0 && !stream_abort) @(drive_ev);
+  endtask
+
+  // AXI master
+
+  int axi_bready_pct;
+  int axi_rready_pct;
+  longint axi_w_cycle;
+  longint write_done_cycle;
+  longint axi_ar_cycle;
+  longint axi_r_cycle;
+  longint axi_rvalid_cycle;
+
+  task automatic axi_xfer(input bit do_write, input logic [13:0] waddr, input logic [31:0] wdata, input logic [3:0] wstrb,
+                          input int aw_delay, input int w_delay, input bit do_read, input logic [13:0] raddr,
+                          input int ar_delay, output logic [1:0] bresp, output logic [31:0] rdata,
+                          output logic [1:0] rresp, output bit dropped);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    bit ar_done;
+    bit r_done;
+    int cycle;
+    int start_rst;
+    aw_done = !do_write;
+    w_done = !do_write;
+    b_done = !do_write;
+    ar_done = !do_read;
+    r_done = !do_read;
+    // 2'b11 marks an access without a response, also in two-state simulators
+    bresp = 2'b11;
+    rresp = 2'b11;
+    rdata = 32'h0;
+    dropped = 1'b0;
+    cycle = 0;
+    start_rst = axi_rst_count;
+    while (!(b_done && r_done)) begin
+      @(axi_drive_ev);
+      if (!axi_rst_n || axi_rst_count != start_rst) begin
+        dropped = 1'b1;
+        break;
+      end
+      rng_axi = xorshift(rng_axi);
+      s_axi_awvalid = !aw_done && cycle >= aw_delay;
+      s_axi_awaddr = s_axi_awvalid ? waddr : rng_axi[13:0];
+      s_axi_awprot = rng_axi[18:16];
+      s_axi_wvalid = !w_done && cycle >= w_delay;
+      s_axi_wdata = s_axi_wvalid ? wdata : ~rng_axi;
+      s_axi_wstrb = s_axi_wvalid ? wstrb : rng_axi[23:20];
+      s_axi_arvalid = !ar_done && cycle >= ar_delay;
+      s_axi_araddr = s_axi_arvalid ? raddr : rng_axi[29:16];
+      s_axi_arprot = rng_axi[26:24];
+      s_axi_bready = axi_bready_pct >= 100 || (rng_axi[7:0] % 100) < axi_bready_pct;
+      s_axi_rready = axi_rready_pct >= 100 || (rng_axi[15:8] % 100) < axi_rready_pct;
+      @(axi_sample_ev);
+      if (axi_rst_count != start_rst) begin
+        dropped = 1'b1;
+        break;
+      end
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_done = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        w_done = 1'b1;
+        axi_w_cycle = clk_cycle;
+      end
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_done = 1'b1;
+        axi_ar_cycle = clk_cycle;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) begin
+        bresp = s_axi_bresp;
+        b_done = 1'b1;
+      end
+      if (s_axi_rvalid === 1'b1 && axi_rvalid_cycle < axi_ar_cycle) axi_rvalid_cycle = clk_cycle;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) begin
+        rdata = s_axi_rdata;
+        rresp = s_axi_rresp;
+        r_done = 1'b1;
+        axi_r_cycle = clk_cycle;
+      end
+      cycle++;
+      if (cycle > 2000) begin
+        fail($sformatf("AXI access timed out (write %b %h, read %b %h)", do_write, waddr, do_read, raddr));
+        break;
+      end
+    end
+    if (!dropped) begin
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+  endtask
+
+  task automatic axi_read(input logic [13:0] addr, output logic [31:0] data, output logic [1:0] resp);
+    logic [1:0] bresp;
+    bit dropped;
+    axi_xfer(1'b0, 14'h0, 32'h0, 4'h0, 0, 0, 1'b1, addr, 0, bresp, data, resp, dropped);
+  endtask
+
+  task automatic axi_write(input logic [13:0] addr, input logic [31:0] data, input logic [3:0] strb, output logic [1:0] resp);
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+    bit dropped;
+    axi_xfer(1'b1, addr, data, strb, 0, 0, 1'b0, 14'h0, 0, resp, rdata, rresp, dropped);
+  endtask
+
+  task automatic write_reg(input logic [13:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp !== OKAY) fail($sformatf("write to %h answered %b, expected OKAY", addr, resp));
+  endtask
+
+  task automatic check_read(input logic [13:0] addr, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== OKAY) fail($sformatf("%s: read of %h answered %b, expected OKAY", what, addr, resp));
+    else if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: read of %h gave %h, expected %h (mask %h)", what, addr, data, expected, mask));
+  endtask
+
+  task automatic check_write_error(input logic [13:0] addr, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(addr, data, 4'hF, resp);
+    if (resp !== SLVERR) fail($sformatf("write to read-only or unmapped %h answered %b, expected SLVERR", addr, resp));
+  endtask
+
+  task automatic check_read_error(input logic [13:0] addr);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(addr, data, resp);
+    if (resp !== SLVERR || data !== 32'h0) fail($sformatf("read of %h gave %h/%b, expected 0 with SLVERR", addr, data, resp));
+  endtask
+
+  // returns in the sample point before the edge that completes both address and data handshakes
+  task automatic wait_write_accepted();
+    bit address_seen;
+    bit data_seen;
+    address_seen = 1'b0;
+    data_seen = 1'b0;
+    while (!(address_seen && data_seen)) begin
+      @(axi_sample_ev);
+      if (s_axi_awvalid && s_axi_awready === 1'b1) address_seen = 1'b1;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) data_seen = 1'b1;
+    end
+    write_done_cycle = clk_cycle;
+  endtask
+
+  // AXI-side checks
+
+  int aw_count;
+  int w_count;
+  int b_count;
+  int ar_count;
+  int r_count;
+  bit hold_b;
+  bit hold_r;
+  logic [1:0] held_bresp;
+  logic [31:0] held_rdata;
+  logic [1:0] held_rresp;
+  int held_axi_rst_count;
+  logic [13:0] read_addr;
+
+  task automatic axi_monitor();
+    forever begin
+      @(axi_sample_ev);
+      if (!armed) continue;
+      if (!axi_rst_n || held_axi_rst_count != axi_rst_count) begin
+        if (!axi_rst_n && {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq} !== 6'b0)
+          fail("AXI handshake outputs or irq high while axi_rst_n asserted");
+        aw_count = 0;
+        w_count = 0;
+        b_count = 0;
+        ar_count = 0;
+        r_count = 0;
+        hold_b = 1'b0;
+        hold_r = 1'b0;
+        held_axi_rst_count = axi_rst_count;
+        if (!axi_rst_n) continue;
+      end
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq}))
+        fail("AXI handshake output or irq unknown after reset");
+      if (hold_b && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== held_bresp)) fail("write response changed or withdrawn before bready");
+      if (hold_r && (s_axi_rvalid !== 1'b1 || s_axi_rdata !== held_rdata || s_axi_rresp !== held_rresp))
+        fail("read response changed or withdrawn before rready");
+      if (s_axi_bvalid === 1'b1 && (b_count >= aw_count || b_count >= w_count)) fail("bvalid without an accepted write");
+      if (s_axi_rvalid === 1'b1 && r_count >= ar_count) fail("rvalid without an accepted read");
+      // covariance contents are undefined until an occasion has been reported
+      if (s_axi_rvalid === 1'b1 && ($isunknown(s_axi_rresp) || ($isunknown(s_axi_rdata) && read_addr < A_COV)))
+        fail($sformatf("read response of %h unknown: %h/%b", read_addr, s_axi_rdata, s_axi_rresp));
+      if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) fail("write response unknown");
+      if (s_axi_awvalid && s_axi_awready === 1'b1) aw_count++;
+      if (s_axi_wvalid && s_axi_wready === 1'b1) w_count++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        ar_count++;
+        read_addr = s_axi_araddr;
+      end
+      if (s_axi_bvalid === 1'b1 && s_axi_bready) b_count++;
+      if (s_axi_rvalid === 1'b1 && s_axi_rready) r_count++;
+      if (ar_count - r_count > 1 || aw_count - b_count > 1 || w_count - b_count > 1) fail("more than one AXI transaction accepted");
+      hold_b = s_axi_bvalid === 1'b1 && !s_axi_bready;
+      hold_r = s_axi_rvalid === 1'b1 && !s_axi_rready;
+      held_bresp = s_axi_bresp;
+      held_rdata = s_axi_rdata;
+      held_rresp = s_axi_rresp;
+    end
+  endtask
+
+  // register helpers
+
+  function automatic logic [13:0] cfg_addr(input int i);
+    return i < 6 ? A_PRB_START + 14'(4 * i) : A_C_INIT0 + 14'(4 * (i - 6));
+  endfunction
+
+  function automatic logic [31:0] cfg_mask(input int i);
+    case (i)
+      0, 1: return 32'h1FF;
+      2: return 32'h3;
+      3: return 32'hF;
+      4: return 32'h3;
+      5: return 32'h7;
+      default: return 32'h7FFF_FFFF;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] cfg_reset(input int i);
+    return (i == 1 || i == 5) ? 32'd1 : 32'd0;
+  endfunction
+
+  // C_INIT goes last so that the generators restart from the final values
+  task automatic write_cfg(input int slot);
+    for (int i = 0; i < 10; i++) write_reg(cfg_addr(i), case_cfg[slot][i]);
+  endtask
+
+  task automatic write_cfg_values(input logic [31:0] values[10]);
+    for (int i = 0; i < 10; i++) write_reg(cfg_addr(i), values[i]);
+  endtask
+
+  task automatic check_cfg(input int slot, input string what);
+    for (int i = 0; i < 10; i++) check_read(cfg_addr(i), case_cfg[slot][i], cfg_mask(i), what);
+  endtask
+
+  task automatic check_cfg_reset(input string what);
+    check_read(A_CTRL, 32'h0, 32'hFFFF_FFFF, what);
+    check_read(A_IRQ, 32'h0, 32'hFFFF_FFFF, what);
+    for (int i = 0; i < 10; i++) check_read(cfg_addr(i), cfg_reset(i), 32'hFFFF_FFFF, what);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    logic [1:0] resp;
+    axi_read(A_STATUS, status, resp);
+    if (resp !== OKAY) fail($sformatf("STATUS read answered %b", resp));
+  endtask
+
+  // state, cfg_error, len_error and LANES, without ready
+  task automatic check_status(input int state, input logic cfg_error, input logic len_error, input string what);
+    logic [31:0] expected;
+    expected = {16'h0, 8'(lanes), 2'b00, len_error, cfg_error, 1'b0, 3'(state)};
+    check_read(A_STATUS, expected, 32'hFFFF_FFF7, what);
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] status;
+    read_status(status);
+    lanes = int'(status[15:8]);
+    if (!(lanes == 8 || lanes == 11 || lanes == 12 || lanes == 16)) fail($sformatf("STATUS lanes field %0d is not 8, 11, 12 or 16", lanes));
+  endtask
+
+  // covariance
+
+  int cov_prev_slot;
+  bit cov_prev_known;
+
+  function automatic int entry_index(input int i, input int j);
+    return 32 * i - i * (i - 1) / 2 + (j - i);
+  endfunction
+
+  task automatic check_cov_entry(input int slot, input int k, input string what);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [63:0] expected;
+    expected = cov_mem[slot*COV_ENTRIES+k];
+    axi_read(A_COV + 14'(8 * k), data, resp);
+    if (resp !== OKAY || data !== expected[31:0])
+      fail($sformatf("%s: case %s covariance entry %0d I: expected %h OKAY, got %h resp %b", what, case_name[slot], k,
+                     expected[31:0], data, resp));
+    axi_read(A_COV + 14'(8 * k + 4), data, resp);
+    if (resp !== OKAY || data !== expected[63:32])
+      fail($sformatf("%s: case %s covariance entry %0d Q: expected %h OKAY, got %h resp %b", what, case_name[slot], k,
+                     expected[63:32], data, resp));
+  endtask
+
+  task automatic check_cov_all(input int slot, input string what);
+    for (int k = 0; k < COV_ENTRIES; k++) check_cov_entry(slot, k, what);
+  endtask
+
+  // corners, the diagonal and random entries
+  task automatic check_cov_sampled(input int slot, input string what);
+    check_cov_entry(slot, 0, what);
+    check_cov_entry(slot, 1, what);
+    check_cov_entry(slot, 31, what);
+    check_cov_entry(slot, 32, what);
+    check_cov_entry(slot, COV_ENTRIES - 2, what);
+    check_cov_entry(slot, COV_ENTRIES - 1, what);
+    for (int i = 0; i < 32; i += 5) check_cov_entry(slot, entry_index(i, i), what);
+    for (int n = 0; n < 16; n++) check_cov_entry(slot, rand_range(0, COV_ENTRIES - 1), what);
+  endtask
+
+  // reads inside accumulate must fail, and reads before and after it must match
+  task automatic check_cov_during(input int slot, input int k);
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [63:0] current;
+    logic [63:0] previous;
+    bit half;
+    longint ar;
+    longint r;
+    half = k[0];
+    k = k >> 1;
+    current = cov_mem[slot*COV_ENTRIES+k];
+    previous = cov_mem[cov_prev_slot*COV_ENTRIES+k];
+    axi_read(A_COV + 14'(8 * k + 4 * half), data, resp);
+    ar = axi_ar_cycle;
+    r = axi_r_cycle;
+    if (resp === SLVERR) begin
+      if (data !== 32'h0) fail($sformatf("covariance read in an occasion: SLVERR with data %h", data));
+      if (occ_first_beat < 0 || (occ_first_rpt >= 0 && ar > occ_first_rpt))
+        fail($sformatf("covariance read of entry %0d answered SLVERR outside accumulate and beam", k));
+    end else if (resp === OKAY) begin
+      if (occ_first_beat >= 0 && ar > occ_first_beat + 8 && (occ_last_beat < 0 || r < occ_last_beat))
+        fail($sformatf("covariance read of entry %0d answered OKAY in accumulate (read accepted at cycle %0d)", k, ar));
+      else if (occ_first_rpt >= 0 && ar > occ_first_rpt) begin
+        if (data !== (half ? current[63:32] : current[31:0]))
+          fail($sformatf("covariance read of entry %0d in report: expected %h, got %h", k, half ? current[63:32] : current[31:0], data));
+      end else if (occ_last_beat >= 0 && r > occ_last_beat) begin
+        if (data !== (half ? current[63:32] : current[31:0]))
+          fail($sformatf("covariance read of entry %0d after the last beat: expected %h, got %h", k, half ? current[63:32] : current[31:0], data));
+      end else if (cov_prev_known && data !== (half ? previous[63:32] : previous[31:0]))
+        fail($sformatf("covariance read of entry %0d before accumulate: expected %h, got %h", k, half ? previous[63:32] : previous[31:0], data));
+    end else begin
+      fail($sformatf("covariance read answered %b", resp));
+    end
+  endtask
+
+  // occasions
+
+  task automatic after_occasion(input int slot, input logic cfg_error, input string what);
+    check_status(0, cfg_error, case_len_error[slot][0], what);
+    check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, {what, ": OCC_COUNT"});
+    check_read(A_IRQ, 32'h1, 32'hFFFF_FFFF, {what, ": IRQ_STATUS.done"});
+    write_reg(A_IRQ, 32'h1);
+    check_read(A_IRQ, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_STATUS after clear"});
+  endtask
+
+  task automatic run_case(input int slot, input bit full_cov);
+    note({"occasion ", case_name[slot]});
+    stream_case(slot);
+    wait_report_done(case_name[slot]);
+    after_occasion(slot, 1'b0, case_name[slot]);
+    if (full_cov) check_cov_all(slot, case_name[slot]);
+    else check_cov_sampled(slot, case_name[slot]);
+    cov_prev_slot = slot;
+    cov_prev_known = 1'b1;
+  endtask
+
+  task automatic start_block(input int slot);
+    write_cfg(slot);
+    write_reg(A_CTRL, 32'h1);
+  endtask
+
+  // initial reset and defaults
+
+  task automatic power_on();
+    clk = 1'b0;
+    axi_clk = 1'b0;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    elem_valid = 1'b0;
+    elem_data = 128'h0;
+    elem_last = 1'b0;
+    rpt_ready = 1'b0;
+    s_axi_awaddr = 14'h0;
+    s_axi_awprot = 3'h0;
+    s_axi_awvalid = 1'b0;
+    s_axi_wdata = 32'h0;
+    s_axi_wstrb = 4'h0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    s_axi_araddr = 14'h0;
+    s_axi_arprot = 3'h0;
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = 16'h0;
+    armed = 1'b0;
+    clk_cycle = 0;
+    error_count = 0;
+    rst_count = 0;
+    rst_assert_cycle = -1;
+    axi_rst_count = 0;
+    held_axi_rst_count = 0;
+    held_rst_count = 0;
+    read_addr = 14'h0;
+    elem_gap_pct = 0;
+    stream_abort = 1'b0;
+    beats_accepted = 0;
+    pending_reports = 0;
+    elem_forbidden = 1'b0;
+    occ_first_beat = -1;
+    occ_last_beat = -1;
+    occ_first_rpt = -1;
+    occ_reported = 1'b0;
+    occ_count_expected = 0;
+    rpt_ready_pct = 100;
+    rpt_hold = 1'b0;
+    rpt_words_seen = 0;
+    hold_rpt = 1'b0;
+    hold_b = 1'b0;
+    hold_r = 1'b0;
+    aw_count = 0;
+    w_count = 0;
+    b_count = 0;
+    ar_count = 0;
+    r_count = 0;
+    axi_bready_pct = 100;
+    axi_rready_pct = 100;
+    axi_w_cycle = 0;
+    write_done_cycle = 0;
+    axi_ar_cycle = 0;
+    axi_r_cycle = 0;
+    axi_rvalid_cycle = 0;
+    cov_prev_slot = 0;
+    cov_prev_known = 1'b0;
+    lanes = 0;
+  endtask
+
+  // the bench judges nothing until both resets have acted for a few cycles, because
+  // gate-level runs start from random state
+  task automatic initial_reset();
+    wait_cycles(6);
+    armed = 1'b1;
+    wait_cycles(14);
+    @(posedge clk);
+    #(30ps);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_cycles(2);
+    occ_count_expected = 0;
+    read_lanes();
+  endtask
+
+  // workload
+
+  task automatic test_workload();
+    longint cycles;
+    load_case(0, "workload");
+    write_reg(A_CTRL, 32'h1);
+    elem_gap_pct = 0;
+    rpt_ready_pct = 100;
+
+    note("streaming starts in the clk cycle after the last C_INIT write is accepted");
+    for (int i = 0; i < 9; i++) write_reg(cfg_addr(i), case_cfg[0][i]);
+    fork
+      write_reg(cfg_addr(9), case_cfg[0][9]);
+      begin
+        wait_write_accepted();
+        stream_case(0);
+      end
+    join
+    wait_report_done("workload");
+    cycles = occ_last_beat - occ_first_beat;
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE occasion_cycles %0d", cycles);
+    if (cycles * lanes > 584000) fail($sformatf("occasion_cycles x LANES = %0d exceeds 584000", cycles * lanes));
+    after_occasion(0, 1'b0, "workload");
+    check_cov_all(0, "workload");
+  endtask
+
+  // partial subbands
+
+  task automatic test_partial();
+    load_case(0, "partial32");
+    load_case(1, "partialfirst");
+    start_block(0);
+    run_case(0, 1'b1);
+    write_cfg(1);
+    elem_gap_pct = 10;
+    rpt_ready_pct = 70;
+    run_case(1, 1'b1);
+  endtask
+
+  // small occasions with back-pressure, covariance reads and configuration writes inside
+
+  task automatic garbage_cfg();
+    logic [31:0] values[10];
+    for (int i = 0; i < 10; i++) values[i] = rand_main() & cfg_mask(i);
+    values[4] = 32'd3;
+    write_cfg_values(values);
+  endtask
+
+  task automatic test_stress();
+    string names[6];
+    int order[6];
+    int slot;
+    int next;
+    names = '{"small0", "small1", "small2", "small3", "small4", "small5"};
+    for (int i = 0; i < 6; i++) order[i] = i;
+    for (int i = 5; i > 0; i--) begin
+      int j;
+      int t;
+      j = rand_range(0, i);
+      t = order[i];
+      order[i] = order[j];
+      order[j] = t;
+    end
+    load_case(0, names[order[0]]);
+    start_block(0);
+    for (int n = 0; n < 6; n++) begin
+      slot = n % 2;
+      next = 1 - slot;
+      if (n < 5) load_case(next, names[order[n+1]]);
+      note({"occasion ", case_name[slot]});
+      elem_gap_pct = rand_range(0, 60);
+      rpt_ready_pct = rand_range(15, 100);
+      axi_rready_pct = rand_range(40, 100);
+      axi_bready_pct = rand_range(40, 100);
+      fork
+        stream_case(slot);
+        begin
+          logic [31:0] status;
+          wait_first_beat();
+          read_status(status);
+          if (axi_ar_cycle > occ_first_beat + 8 && (occ_last_beat < 0 || axi_r_cycle < occ_last_beat)) begin
+            if (status[2:0] !== 3'd1 || status[3] !== 1'b0)
+              fail($sformatf("STATUS %h in accumulate: expected state 1 and ready 0", status));
+          end
+          garbage_cfg();
+          if (n < 5) write_cfg(next);
+          while (!occ_reported) check_cov_during(slot, rand_range(0, 2 * COV_ENTRIES - 1));
+        end
+      join
+      wait_report_done(case_name[slot]);
+      axi_rready_pct = 100;
+      axi_bready_pct = 100;
+      after_occasion(slot, n == 5, case_name[slot]);
+      if (n == 0 || n == 5) check_cov_all(slot, case_name[slot]);
+      else check_cov_sampled(slot, case_name[slot]);
+      cov_prev_slot = slot;
+      cov_prev_known = 1'b1;
+    end
+  endtask
+
+  // exceptional cases
+
+  task automatic expect_refused(input logic [31:0] values[10], input string what);
+    logic [31:0] status;
+    write_reg(A_CTRL, 32'h0);
+    elem_forbidden = 1'b1;
+    write_cfg_values(values);
+    write_reg(A_CTRL, 32'h1);
+    wait_cycles(300);
+    read_status(status);
+    if (status[4] !== 1'b1 || status[3] !== 1'b0 || status[2:0] !== 3'd0)
+      fail($sformatf("%s: STATUS %h, expected cfg_error 1, ready 0, idle", what, status));
+    write_reg(A_CTRL, 32'h0);
+    wait_cycles(4);
+    elem_forbidden = 1'b0;
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] values[10];
+    logic [31:0] status;
+    load_case(0, "small0");
+    load_case(1, "badm");
+    for (int i = 0; i < 10; i++) values[i] = case_cfg[0][i];
+
+    note("beat 0 of small0 is offered throughout, so it must stay unaccepted");
+    @(drive_ev);
+    elem_valid = 1'b1;
+    elem_data = elem_mem[0];
+    elem_last = last_mem[0];
+    values[1] = 0;
+    expect_refused(values, "N_PRB 0");
+    values[1] = 274;
+    expect_refused(values, "N_PRB 274");
+    values[0] = 10;
+    values[1] = 266;
+    expect_refused(values, "PRB_START + N_PRB 276");
+    values[0] = 275;
+    values[1] = 1;
+    expect_refused(values, "PRB_START 275");
+    for (int i = 0; i < 10; i++) values[i] = case_cfg[0][i];
+    values[4] = 3;
+    expect_refused(values, "PANEL 3");
+    values[4] = case_cfg[0][4];
+    values[5] = 0;
+    expect_refused(values, "NUM_DELAYS 0");
+    values[0] = 0;
+    values[1] = 20;
+    values[2] = 0;
+    values[5] = 5;
+    expect_refused(values, "NUM_DELAYS 5 with N_SB 5");
+    values[0] = 1;
+    values[1] = 76;
+    values[2] = 0;
+    values[5] = 1;
+    expect_refused(values, "N_SB 20");
+    if (case_cfg_error[1] !== 1) fail("case badm is not marked as a configuration error");
+    for (int i = 0; i < 10; i++) values[i] = case_cfg[1][i];
+    expect_refused(values, "badm (M > N_SB)");
+
+    note("a valid configuration then works, taking the beat still on offer");
+    write_cfg(0);
+    fork
+      stream_case(0);
+      write_reg(A_CTRL, 32'h1);
+    join
+    wait_report_done("small0 after refused configurations");
+    after_occasion(0, 1'b0, "small0 after refused configurations");
+    check_cov_sampled(0, "small0 after refused configurations");
+
+    load_case(0, "lastearly");
+    write_cfg(0);
+    if (case_len_error[0] !== 1) fail("case lastearly does not expect len_error");
+    run_case(0, 1'b0);
+    load_case(1, "lastlate");
+    write_cfg(1);
+    if (case_len_error[1] !== 1) fail("case lastlate does not expect len_error");
+    elem_gap_pct = 20;
+    rpt_ready_pct = 50;
+    run_case(1, 1'b0);
+
+    note("len_error clears at the first beat of the next occasion");
+    load_case(0, "satround");
+    write_cfg(0);
+    elem_gap_pct = 0;
+    rpt_ready_pct = 100;
+    fork
+      stream_case(0);
+      begin
+        wait_first_beat();
+        read_status(status);
+        if (status[5] !== 1'b0) fail($sformatf("STATUS %h: len_error still set after the first beat of satround", status));
+      end
+    join
+    wait_report_done("satround");
+    after_occasion(0, 1'b0, "satround");
+    check_cov_all(0, "satround");
+    load_case(1, "ties");
+    write_cfg(1);
+    run_case(1, 1'b1);
+  endtask
+
+  // back-to-back occasions with report back-pressure
+
+  task automatic test_b2b();
+    load_case(0, "b2b0");
+    load_case(1, "b2b1");
+    start_block(0);
+    rpt_hold = 1'b1;
+    fork
+      stream_case(0);
+      begin
+        wait_first_beat();
+        write_cfg(1);
+      end
+    join
+    fork
+      stream_case(1);
+      begin
+        while (occ_first_rpt < 0) @(drive_ev);
+        wait_cycles(200);
+        if (occ_first_beat >= 0) fail("b2b1 accepted its first beat while the report of b2b0 was held");
+        rpt_ready_pct = 30;
+        rpt_hold = 1'b0;
+      end
+    join
+    wait_report_done("b2b1");
+    check_status(0, 1'b0, case_len_error[1][0], "b2b1");
+    check_read(A_OCC_COUNT, 32'd2, 32'hFFFF_FFFF, "OCC_COUNT after b2b1");
+    check_cov_all(1, "b2b1");
+  endtask
+
+  // AXI rules
+
+  task automatic check_irq(input logic expected, input string what);
+    @(axi_sample_ev);
+    if (irq !== expected) fail($sformatf("%s: irq %b, expected %b", what, irq, expected));
+  endtask
+
+  task automatic test_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [1:0] bresp;
+    logic [1:0] rresp;
+    bit dropped;
+    logic [31:0] expected;
+
+    note("reset values, ID and address bits 1:0");
+    check_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    check_read(A_ID + 14'h3, ID_VALUE, 32'hFFFF_FFFF, "ID at byte address 3");
+    check_cfg_reset("after reset");
+    check_status(0, 1'b0, 1'b0, "after reset");
+    check_read(A_OCC_COUNT, 32'h0, 32'hFFFF_FFFF, "OCC_COUNT after reset");
+    check_irq(1'b0, "after reset");
+
+    note("unused bits read 0");
+    for (int i = 0; i < 10; i++) begin
+      write_reg(cfg_addr(i), 32'hFFFF_FFFF);
+      check_read(cfg_addr(i), cfg_mask(i), 32'hFFFF_FFFF, "all-ones write");
+    end
+    write_reg(A_CTRL, 32'hFFFF_FFFF);
+    check_read(A_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL all-ones write");
+    write_reg(A_CTRL, 32'h0);
+    write_reg(A_PRB_START, 32'h0);
+
+    note("byte enables");
+    write_reg(A_C_INIT0, 32'h1122_3344);
+    axi_write(A_C_INIT0, 32'hAABB_CCDD, 4'b0101, resp);
+    check_read(A_C_INIT0, 32'h11BB_33DD, 32'hFFFF_FFFF, "strobe 0101");
+    axi_write(A_C_INIT0, 32'hAABB_CCDD, 4'b1000, resp);
+    check_read(A_C_INIT0, 32'h2ABB_33DD, 32'hFFFF_FFFF, "strobe 1000");
+    axi_write(A_C_INIT0, 32'h0000_0000, 4'b0000, resp);
+    if (resp !== OKAY) fail("write with no byte enable not answered OKAY");
+    check_read(A_C_INIT0, 32'h2ABB_33DD, 32'hFFFF_FFFF, "strobe 0000");
+    axi_write(A_PRB_START, 32'h0000_0155, 4'b0010, resp);
+    check_read(A_PRB_START, 32'h100, 32'hFFFF_FFFF, "strobe 0010 on PRB_START");
+    axi_write(A_PRB_START + 14'h2, 32'h0000_0023, 4'b0001, resp);
+    check_read(A_PRB_START, 32'h123, 32'hFFFF_FFFF, "strobe 0001 at byte address 2");
+
+    note("read-only and unmapped addresses");
+    check_write_error(A_ID, 32'h0);
+    check_write_error(A_STATUS, 32'hFFFF_FFFF);
+    check_write_error(A_OCC_COUNT, 32'hFFFF);
+    check_write_error(A_COV, 32'h1);
+    check_write_error(A_COV + 14'h107C, 32'h1);
+    check_write_error(14'h0028, 32'h1);
+    check_write_error(14'h002C, 32'h1);
+    check_write_error(14'h0044, 32'h1);
+    check_write_error(14'h1FFC, 32'h1);
+    check_write_error(14'h3080, 32'h1);
+    check_write_error(14'h3FFC, 32'h1);
+    check_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after write");
+    check_read(A_OCC_COUNT, 32'h0, 32'hFFFF_FFFF, "OCC_COUNT after write");
+    check_status(0, 1'b1, 1'b0, "after read-only writes");
+    check_read_error(14'h0028);
+    check_read_error(14'h002C);
+    check_read_error(14'h0044);
+    check_read_error(14'h0100);
+    check_read_error(14'h1FFC);
+    check_read_error(14'h3080);
+    check_read_error(14'h3FFC);
+
+    note("address and data in different cycles and orders, slow responses");
+    axi_bready_pct = 30;
+    axi_rready_pct = 30;
+    for (int n = 0; n < 12; n++) begin
+      int aw_delay;
+      int w_delay;
+      aw_delay = rand_range(0, 4);
+      w_delay = rand_range(0, 4);
+      if (n == 0) begin aw_delay = 0; w_delay = 3; end
+      if (n == 1) begin aw_delay = 3; w_delay = 0; end
+      expected = rand_main() & 32'hF;
+      axi_xfer(1'b1, A_SCALE, expected, 4'hF, aw_delay, w_delay, 1'b0, 14'h0, 0, bresp, data, rresp, dropped);
+      if (bresp !== OKAY) fail($sformatf("split write (aw %0d, w %0d) answered %b", aw_delay, w_delay, bresp));
+      check_read(A_SCALE, expected, 32'hFFFF_FFFF, $sformatf("split write (aw %0d, w %0d)", aw_delay, w_delay));
+    end
+
+    note("write and read in one cycle: the write goes first");
+    for (int i = 0; i < 10; i++) begin
+      expected = rand_main() & cfg_mask(i);
+      axi_xfer(1'b1, cfg_addr(i), expected, 4'hF, 0, 0, 1'b1, cfg_addr(i), 0, bresp, data, rresp, dropped);
+      if (bresp !== OKAY || rresp !== OKAY || data !== expected)
+        fail($sformatf("write and read of %h in one cycle: read %h/%b, expected %h", cfg_addr(i), data, rresp, expected));
+    end
+    axi_xfer(1'b1, A_CTRL, 32'h2, 4'hF, 0, 0, 1'b1, A_CTRL, 0, bresp, data, rresp, dropped);
+    if (data !== 32'h2) fail($sformatf("write and read of CTRL in one cycle: read %h", data));
+    expected = 32'h0;
+    axi_xfer(1'b1, A_PANEL, 32'h1, 4'hF, 0, 0, 1'b1, A_STATUS, 0, bresp, data, rresp, dropped);
+    if (rresp !== OKAY || data[15:8] !== 8'(lanes)) fail($sformatf("STATUS read beside a write: %h/%b", data, rresp));
+    axi_bready_pct = 100;
+    axi_rready_pct = 100;
+    write_reg(A_CTRL, 32'h0);
+
+    note("streaming in the cycle after the C_INIT write, with irq enabled");
+    load_case(0, "small1");
+    load_case(1, "small2");
+    write_reg(A_CTRL, 32'h3);
+    for (int i = 0; i < 9; i++) write_reg(cfg_addr(i), case_cfg[0][i]);
+    fork
+      write_reg(cfg_addr(9), case_cfg[0][9]);
+      begin
+        wait_write_accepted();
+        stream_case(0);
+        if (occ_first_beat - write_done_cycle > 216)
+          fail($sformatf("first beat accepted %0d clk cycles after the C_INIT write", occ_first_beat - write_done_cycle));
+      end
+      begin
+        while (!occ_reported) begin
+          @(axi_sample_ev);
+          if (irq !== 1'b0 && !occ_reported) fail("irq high before the occasion ended");
+        end
+      end
+    join
+    wait_report_done("small1");
+    begin
+      int waited;
+      waited = 0;
+      while (irq !== 1'b1 && waited < 40) begin
+        @(axi_sample_ev);
+        waited++;
+      end
+      if (irq !== 1'b1) fail("irq not raised within 40 axi_clk cycles of the last report word");
+    end
+    check_read(A_IRQ, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after small1");
+    write_reg(A_IRQ, 32'h0);
+    check_read(A_IRQ, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after writing 0");
+    axi_write(A_IRQ, 32'h1, 4'b0000, resp);
+    check_read(A_IRQ, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after writing 1 without byte enable");
+    check_irq(1'b1, "done pending");
+    write_reg(A_IRQ, 32'hFFFF_FFFF);
+    check_read(A_IRQ, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after clear");
+    check_irq(1'b0, "after clear");
+    check_status(0, 1'b0, 1'b0, "small1");
+    check_read(A_OCC_COUNT, 32'd1, 32'hFFFF_FFFF, "OCC_COUNT after small1");
+    check_cov_all(0, "small1");
+
+    note("done with irq_enable off, then on");
+    write_reg(A_CTRL, 32'h1);
+    write_cfg(1);
+    new_occasion();
+    fork
+      stream_case(1);
+      begin
+        while (!occ_reported) begin
+          @(axi_sample_ev);
+          if (irq !== 1'b0) fail("irq high with irq_enable 0");
+        end
+      end
+    join
+    wait_report_done("small2");
+    wait_axi_cycles(40);
+    check_irq(1'b0, "irq_enable 0 with done set");
+    check_read(A_IRQ, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS after small2");
+    write_reg(A_CTRL, 32'h3);
+    wait_axi_cycles(2);
+    check_irq(1'b1, "irq_enable set with done pending");
+    write_reg(A_IRQ, 32'h1);
+    wait_axi_cycles(1);
+    check_irq(1'b0, "after clear");
+    check_read(A_OCC_COUNT, 32'd2, 32'hFFFF_FFFF, "OCC_COUNT after small2");
+    check_cov_sampled(1, "small2");
+  endtask
+
+  // each reset alone in mid-traffic
+
+  task automatic check_after_core_reset(input string what);
+    check_status(0, 1'b0, 1'b0, what);
+    check_read(A_OCC_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": OCC_COUNT"});
+  endtask
+
+  task automatic core_reset_now(input int cycles);
+    pulse_reset(1'b1, 1'b0, cycles, 0);
+    clear_expectations();
+    occ_count_expected = 0;
+  endtask
+
+  task automatic test_reset_core();
+    int cut;
+    load_case(0, "small3");
+    load_case(1, "small4");
+    start_block(0);
+
+    note("during the element stream");
+    elem_gap_pct = 30;
+    cut = rand_range(8, case_beats[0] - 8);
+    fork
+      stream_case(0);
+      begin
+        while (beats_accepted < cut) @(drive_ev);
+        abort_stream();
+        core_reset_now(rand_range(16, 40));
+      end
+    join
+    check_after_core_reset("rst_n in the element stream");
+    check_cfg(0, "configuration kept over rst_n");
+    if (rpt_words_seen != 0) fail("report words sent from an abandoned occasion");
+    run_case(0, 1'b1);
+
+    note("between the last beat and the report");
+    write_cfg(1);
+    stream_case(1);
+    wait_cycles(rand_range(1, 40));
+    core_reset_now(16);
+    check_after_core_reset("rst_n after the last beat");
+    run_case(1, 1'b0);
+
+    note("in the report, with the sink stalled");
+    write_cfg(0);
+    rpt_ready_pct = 40;
+    fork
+      stream_case(0);
+      begin
+        while (occ_first_rpt < 0) @(drive_ev);
+        wait_cycles(rand_range(0, 6));
+        core_reset_now(16);
+      end
+    join
+    check_after_core_reset("rst_n in the report");
+    wait_cycles(50);
+    rpt_ready_pct = 100;
+    run_case(0, 1'b1);
+    check_read(A_OCC_COUNT, 32'd1, 32'hFFFF_FFFF, "OCC_COUNT after reset and one occasion");
+
+    note("clk-domain reads inside rst_n");
+    fork
+      core_reset_now(80);
+      begin
+        while (rst_n) @(drive_ev);
+        wait_axi_cycles(1);
+        check_read_error(A_STATUS);
+        check_read_error(A_OCC_COUNT);
+        check_read_error(A_COV + 14'h0100);
+        check_read_error(A_COV + 14'h0104);
+        if (rst_n) fail("rst_n released before the reads inside it finished");
+      end
+    join
+    check_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after rst_n");
+    check_after_core_reset("rst_n with reads inside");
+  endtask
+
+  bit reads_stop;
+
+  task automatic random_reads(input int count);
+    logic [31:0] data;
+    logic [1:0] resp;
+    for (int n = 0; n < count && !reads_stop; n++) begin
+      logic [13:0] addr;
+      case (rand_range(0, 5))
+        0: addr = A_STATUS;
+        1: addr = A_OCC_COUNT;
+        2: addr = A_COV + 14'(4 * rand_range(0, 2 * COV_ENTRIES - 1));
+        3: addr = A_ID;
+        4: addr = cfg_addr(rand_range(0, 9));
+        default: addr = A_CTRL;
+      endcase
+      axi_read(addr, data, resp);
+      if (resp === SLVERR && data !== 32'h0) fail($sformatf("SLVERR read of %h with data %h", addr, data));
+      if (addr == A_ID && resp === OKAY && data !== ID_VALUE) fail($sformatf("ID read %h", data));
+    end
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    load_case(0, "small5");
+    load_case(1, "small0");
+    start_block(0);
+    run_case(0, 1'b0);
+
+    note("during AXI traffic");
+    axi_rready_pct = 60;
+    axi_bready_pct = 60;
+    reads_stop = 1'b0;
+    fork
+      random_reads(1000000);
+      begin
+        wait_axi_cycles(rand_range(20, 60));
+        pulse_reset(1'b0, 1'b1, 0, rand_range(8, 16));
+        reads_stop = 1'b1;
+      end
+    join
+    axi_rready_pct = 100;
+    axi_bready_pct = 100;
+    check_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after axi_rst_n");
+    check_cfg_reset("after axi_rst_n");
+    check_status(0, 1'b0, 1'b0, "after axi_rst_n");
+    check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, "OCC_COUNT kept over axi_rst_n");
+
+    note("during an occasion, which finishes on its shadowed configuration");
+    start_block(1);
+    elem_gap_pct = 20;
+    reads_stop = 1'b0;
+    new_occasion();
+    fork
+      stream_case(1);
+      random_reads(1000000);
+      begin
+        while (beats_accepted < case_beats[1] / 2) @(drive_ev);
+        wait_axi_cycles(rand_range(1, 10));
+        pulse_reset(1'b0, 1'b1, 0, 8);
+        reads_stop = 1'b1;
+      end
+    join
+    wait_report_done("small0 over axi_rst_n");
+    check_status(0, 1'b0, 1'b0, "after the occasion over axi_rst_n");
+    check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, "OCC_COUNT after the occasion over axi_rst_n");
+    check_read(A_IRQ, 32'h1, 32'hFFFF_FFFF, "IRQ_STATUS.done after the occasion over axi_rst_n");
+    check_read(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after axi_rst_n");
+    check_cov_all(1, "small0 over axi_rst_n");
+
+    note("in the report, with the sink stalled");
+    start_block(0);
+    rpt_ready_pct = 30;
+    fork
+      stream_case(0);
+      begin
+        while (occ_first_rpt < 0) @(drive_ev);
+        pulse_reset(1'b0, 1'b1, 0, 8);
+      end
+    join
+    wait_report_done("small5 over axi_rst_n in the report");
+    rpt_ready_pct = 100;
+    check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, "OCC_COUNT");
+    write_reg(A_IRQ, 32'h1);
+    start_block(1);
+    run_case(1, 1'b0);
+  endtask
+
+  // minimum-length resets swept over every cycle of an access
+
+  task automatic sweep_one(input int kind, input int access, input int delay);
+    logic [1:0] bresp;
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+    bit dropped;
+    logic [13:0] addr;
+    logic [31:0] value;
+    bit core;
+    bit axi;
+    core = kind != 1;
+    axi = kind != 0;
+    addr = access == 0 ? A_STATUS : access == 1 ? A_COV + 14'(8 * rand_range(0, COV_ENTRIES - 1)) : A_SCALE;
+    value = 32'(rand_range(1, 15));
+    fork
+      axi_xfer(access == 2, addr, value, 4'hF, 0, 0, access != 2, addr, 0, bresp, rdata, rresp, dropped);
+      begin
+        @(axi_drive_ev);
+        repeat (delay) @(posedge clk);
+        pulse_reset(core, axi, 16, 8);
+      end
+    join
+
+    // the access itself
+    if (dropped && !axi) fail($sformatf("access to %h dropped by rst_n alone", addr));
+    if (!dropped && core && access != 2 && axi_ar_cycle > rst_assert_cycle + 1 && rresp !== SLVERR)
+      fail($sformatf("read of %h accepted while rst_n asserted answered %b, expected SLVERR", addr, rresp));
+
+    // a response already on offer can't change, so only answers offered two axi_clk edges after the assertion count
+    if (!dropped && core && access != 2 && axi_ar_cycle <= rst_assert_cycle && axi_rvalid_cycle > rst_assert_cycle + 4 &&
+        rresp !== SLVERR)
+      fail($sformatf("read of %h pending when rst_n was asserted answered %b, expected SLVERR", addr, rresp));
+    if (!dropped) begin
+      if (access == 2) begin
+        if (bresp !== OKAY) fail($sformatf("SCALE write answered %b with rst_n pulsed at %0d", bresp, delay));
+      end else if (rresp === SLVERR) begin
+        if (rdata !== 32'h0) fail($sformatf("SLVERR read of %h with data %h", addr, rdata));
+      end else if (rresp === OKAY) begin
+        if (access == 0 && (rdata & 32'hFFFF_FFF7) !== {16'h0, 8'(lanes), 8'h0})
+          fail($sformatf("STATUS read around a reset gave %h", rdata));
+      end else fail($sformatf("read of %h answered %b", addr, rresp));
+    end
+    if (core) clear_expectations();
+    if (core) occ_count_expected = 0;
+
+    // first cycle after the reset
+    check_status(0, 1'b0, 1'b0, $sformatf("first access after reset kind %0d, access %0d, cycle %0d", kind, access, delay));
+    if (axi) begin
+      check_read(A_SCALE, 32'h0, 32'hFFFF_FFFF, "SCALE after axi_rst_n");
+      write_reg(A_CTRL, 32'h1);
+    end else if (access == 2) check_read(A_SCALE, value, 32'hFFFF_FFFF, "SCALE written over rst_n");
+    check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, "OCC_COUNT after reset");
+  endtask
+
+  task automatic test_reset_sweep();
+    int length[3];
+    logic [1:0] bresp;
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+    bit dropped;
+    longint start;
+    load_case(0, "small1");
+    start_block(0);
+    run_case(0, 1'b0);
+
+    note("access lengths in clk cycles, from the first drive to the response");
+    for (int access = 0; access < 3; access++) begin
+      @(axi_drive_ev);
+      start = clk_cycle;
+      axi_xfer(access == 2, A_SCALE, 32'h0, 4'hF, 0, 0, access != 2, access == 0 ? A_STATUS : A_COV, 0, bresp, rdata, rresp,
+               dropped);
+      length[access] = int'(clk_cycle - start) + 4;
+    end
+    $display("sweep lengths STATUS %0d COV %0d write %0d clk cycles", length[0], length[1], length[2]);
+    for (int kind = 0; kind < 3; kind++)
+      for (int access = 0; access < 3; access++)
+        for (int delay = 0; delay < length[access]; delay++) sweep_one(kind, access, delay);
+
+    write_cfg(0);
+    write_reg(A_CTRL, 32'h1);
+    run_case(0, 1'b1);
+  endtask
+
+  // minimum-length resets at random times in random traffic
+
+  task automatic test_reset_random();
+    int kind;
+    load_case(0, "small2");
+    load_case(1, "small4");
+    for (int n = 0; n < 6; n++) begin
+      int slot;
+      slot = n % 2;
+      start_block(slot);
+      elem_gap_pct = rand_range(0, 50);
+      rpt_ready_pct = rand_range(20, 100);
+      axi_rready_pct = rand_range(50, 100);
+      kind = n % 3;
+      reads_stop = 1'b0;
+      new_occasion();
+      fork
+        stream_case(slot);
+        random_reads(1000000);
+        begin
+          wait_first_beat();
+          wait_cycles(rand_range(0, 8 * case_beats[slot]));
+          if (kind != 1) abort_stream();
+          pulse_reset(kind != 1, kind != 0, 16, 8);
+          reads_stop = 1'b1;
+        end
+      join
+      if (kind != 1) begin
+        clear_expectations();
+        occ_count_expected = 0;
+      end else begin
+        wait_report_done("occasion over axi_rst_n");
+      end
+      axi_rready_pct = 100;
+      check_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a random reset");
+      wait_cycles(8);
+      check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, "OCC_COUNT after a random reset");
+    end
+    rpt_ready_pct = 60;
+    elem_gap_pct = 10;
+    start_block(0);
+    run_case(0, 1'b1);
+    check_status(0, 1'b0, 1'b0, "after the random resets");
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "partial": test_partial();
+      "stress": test_stress();
+      "errors": test_errors();
+      "b2b": test_b2b();
+      "axi": test_axi();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "reset_sweep": test_reset_sweep();
+      "reset_random": test_reset_random();
+      default: fail({"unknown test ", test_name});
+    endcase
+  endtask
+
+  bit setup_done = 1'b0;
+
+  initial begin
+    power_on();
+    test_name = "workload";
+    cases_dir = "tests/cases";
+    seed = 1;
+    max_errors = 1;
+    period_ns = 0.7407;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", cases_dir));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half_ps = int'(period_ns * 500.0);
+    if (half_ps < 100) $fatal(1, "BENCH FAIL clk period %f ns is too short for the bench", period_ns);
+    rng_main = 32'h2545_F491 ^ 32'(seed * 32'h9E37_79B9);
+    if (rng_main == 0) rng_main = 32'h1;
+    rng_source = xorshift(rng_main ^ 32'h0F0F_0001);
+    rng_sink = xorshift(rng_main ^ 32'h0F0F_0002);
+    rng_axi = xorshift(rng_main ^ 32'h0F0F_0003);
+    watchdog_cycles = 400000;
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    $display("test %s seed %0d clk period %0d ps", test_name, seed, 2 * half_ps);
+    setup_done = 1'b1;
+    initial_reset();
+    run_test();
+    wait_cycles(20);
+    if (rpt_expect.size() != 0) fail("report words outstanding at the end of the test");
+    if (error_count != 0) begin
+      $display("BENCH FAIL %0d errors", error_count);
+      $fatal(1, "BENCH FAIL");
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  initial begin
+    wait (setup_done);
+    clock_loop();
+  end
+
+  initial begin
+    wait (setup_done);
+    sink_loop();
+  end
+
+  initial begin
+    wait (setup_done);
+    clk_monitor();
+  end
+
+  initial begin
+    wait (setup_done);
+    axi_monitor();
+  end
+
+  initial begin
+    wait (setup_done);
+    wait (clk_cycle >= watchdog_cycles);
+    $display("BENCH FAIL watchdog after %0d clk cycles (test %s, in %s)", clk_cycle, test_name, phase);
+    $fatal(1, "BENCH FAIL watchdog");
+  end
+
+endmodule
