@@ -110,6 +110,10 @@ read of STATUS, OCC_COUNT or COV                    crosses to the clk domain an
 COV read in accumulate or beam                      SLVERR, data 0
 COV read in idle, delay or report                   the entry's current value
 configuration write during an occasion              stored at once, used from the next occasion
+element beat and configuration write in idle        a beat accepted after the edge on which the
+                                                    write's address and data were accepted uses the
+                                                    new configuration; an earlier beat may start the
+                                                    occasion with the previous one
 any clk-domain access while rst_n is asserted       SLVERR, data 0
 clk-domain access pending when rst_n is asserted    SLVERR, never carried out
 access in progress when axi_rst_n is asserted       dropped; no response

@@ -75,9 +75,10 @@ the same pilots. The scale 1/sqrt(2) of the QPSK pilot is left out.
 The generators are brought to sequence position 4 PRB_START while the block
 is idle: x1 starts from its constant state at 1600, x2 takes a fixed
 1600-step jump (a 31 x 31 XOR matrix applied to C_INIT[t]), and both then step
-several positions a cycle. This finishes within 200 clk cycles of the last
-write to PRB_START or a C_INIT register, and elem_ready stays low until it has
-finished, so no warm-up falls inside an occasion.
+several positions a cycle. Every configuration write starts this again, and
+it finishes within 200 clk cycles of the last one. The first beat of an
+occasion waits until it has finished, so no warm-up falls inside an
+occasion.
 
 Despreading
 ~~~~~~~~~~~

@@ -179,6 +179,15 @@ module csie_regs #(
   logic         done_event;
 
   assign write_strobe = req_valid && req_write;
+
+  // a configuration write holds off the first beat from the cycle of its request until the generators are
+  // repositioned from the new values, so a beat offered right after the write handshake never sees old ones
+  logic config_write;
+  logic config_write_seen;
+
+  assign config_write = write_strobe && (hit_prb_start || hit_n_prb || hit_sb_size || hit_scale || hit_panel
+                                         || hit_num_delays || (|hit_c_init));
+  assign cfg_pilot_write = config_write || config_write_seen;
   assign irq_clear = write_strobe && hit_irq_status && req_wstrb[0] && req_wdata[0];
 
   always_ff @(posedge axi_clk) begin
@@ -194,9 +203,9 @@ module csie_regs #(
       for (int t = 0; t < 4; t++) begin
         c_init[t] <= '0;
       end
-      cfg_pilot_write <= 1'b0;
+      config_write_seen <= 1'b0;
     end else begin
-      cfg_pilot_write <= write_strobe && (hit_prb_start || (|hit_c_init));
+      config_write_seen <= config_write;
       if (write_strobe && hit_ctrl && req_wstrb[0]) begin
         ctrl_enable <= req_wdata[0];
         ctrl_irq_enable <= req_wdata[1];
