@@ -58,7 +58,7 @@ set lane_master_pattern {fakeregfile_*}
 set subband_master_pattern {fakeram_256x128}
 set macro_halo 2.16
 set subband_channel 8.1
-set lane_strips 8
+set lane_strips 6
 set lane_accumulator_regexp {^g_lane\\?\[(\d+)\\?\]\.(u_acc_ram\.|u_lane\.(real|imaginary)_product_q)}
 set accumulator_width 8.1
 

@@ -6,3 +6,5 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 03_make_flow,82238,placed,12.5,0.0,4.5,0,not run,64.0,
 04_make_flow,84527,floorplan,,,,,not run,62.0,13891.1
 04_make_flow,84527,placed,27.5,0.0,-4.8,0,not run,64.2,14729.6
+05_twelve_lanes,78711,floorplan,,,,,not run,62.0,12837.7
+05_twelve_lanes,78711,placed,22.8,0.0,-5.1,3,not run,65.0,
