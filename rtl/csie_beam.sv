@@ -515,7 +515,11 @@ module csie_beam (
   // chosen beams and the orthogonal group
   always_ff @(posedge gclk) begin
     if (state == DRAIN && drained) begin
-      beams[8 * pass +: 8] <= best_tag[9:2];
+      for (int i = 0; i < 4; i++) begin
+        if (pass == 2'(i)) begin
+          beams[8 * i +: 8] <= best_tag[9:2];
+        end
+      end
       if (pass == 2'd0) begin
         group1 <= best_tag[1:0];
         group2 <= (panel_r == 2'd2) ? 2'd0 : best_tag[3:2];

@@ -346,7 +346,11 @@ module csie_quant (
                      reference_index[1] + 5'(reference_slot[1]),
                      reference_index[0] + 5'(reference_slot[0])};
       end else if (byte_done) begin
-        rpt_data[8 * position[2:0] +: 8] <= code;
+        for (int b = 0; b < 8; b++) begin
+          if (position[2:0] == 3'(b)) begin
+            rpt_data[8 * b +: 8] <= code;
+          end
+        end
       end
     end
   end
