@@ -14,8 +14,9 @@ SDC_FUNC := constraints/func.sdc
 
 include tools/tools.mk
 -include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: synth lint bench early equiv clean FORCE
+.PHONY: synth lint bench early equiv clean model-check FORCE
 
 synth: $(BUILD)/synth/csie.v
 
@@ -37,3 +38,8 @@ equiv: $(BUILD)/synth/csie.v
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/synth.sha $(BUILD)/lint $(BUILD)/signoff-bench $(BUILD)/signoff-early
+
+# the model's own checks, and the rtl's constant tables against the model
+model-check:
+	python3 model/check_model.py
+	python3 model/rtl_tables.py --check

@@ -98,281 +98,93 @@ module csie_delay (
     return cosine;
   endfunction
 
-  // RECIP(c) = floor(32768 / c + 1/2)
-  function automatic logic [15:0] reciprocal_of(input logic [5:0] count);
-    logic [15:0] reciprocal;
-    case (count)
-      6'd1: reciprocal = 16'd32768;
-      6'd2: reciprocal = 16'd16384;
-      6'd3: reciprocal = 16'd10923;
-      6'd4: reciprocal = 16'd8192;
-      6'd5: reciprocal = 16'd6554;
-      6'd6: reciprocal = 16'd5461;
-      6'd7: reciprocal = 16'd4681;
-      6'd8: reciprocal = 16'd4096;
-      6'd9: reciprocal = 16'd3641;
-      6'd10: reciprocal = 16'd3277;
-      6'd11: reciprocal = 16'd2979;
-      6'd12: reciprocal = 16'd2731;
-      6'd13: reciprocal = 16'd2521;
-      6'd14: reciprocal = 16'd2341;
-      6'd15: reciprocal = 16'd2185;
-      6'd16: reciprocal = 16'd2048;
-      6'd17: reciprocal = 16'd1928;
-      6'd18: reciprocal = 16'd1820;
-      6'd19: reciprocal = 16'd1725;
-      6'd20: reciprocal = 16'd1638;
-      6'd21: reciprocal = 16'd1560;
-      6'd22: reciprocal = 16'd1489;
-      6'd23: reciprocal = 16'd1425;
-      6'd24: reciprocal = 16'd1365;
-      6'd25: reciprocal = 16'd1311;
-      6'd26: reciprocal = 16'd1260;
-      6'd27: reciprocal = 16'd1214;
-      6'd28: reciprocal = 16'd1170;
-      6'd29: reciprocal = 16'd1130;
-      6'd30: reciprocal = 16'd1092;
-      6'd31: reciprocal = 16'd1057;
-      6'd32: reciprocal = 16'd1024;
-      default: reciprocal = 16'd0;
-    endcase
-    return reciprocal;
-  endfunction
-
   // twiddles 127 cos(2 pi r / N) and 127 sin(2 pi r / N) for r <= N / 2, halves away from zero
   logic signed [7:0] twiddle_cos;
   logic        [6:0] twiddle_sin;
   logic        [3:0] twiddle_index;
 
-  always_comb begin
-    case ({n_sb, twiddle_index})
-      {5'd1, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd2, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd2, 4'd1}: twiddle_cos = -8'sd127;
-      {5'd3, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd3, 4'd1}: twiddle_cos = -8'sd64;
-      {5'd4, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd4, 4'd1}: twiddle_cos = 8'sd0;
-      {5'd4, 4'd2}: twiddle_cos = -8'sd127;
-      {5'd5, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd5, 4'd1}: twiddle_cos = 8'sd39;
-      {5'd5, 4'd2}: twiddle_cos = -8'sd103;
-      {5'd6, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd6, 4'd1}: twiddle_cos = 8'sd64;
-      {5'd6, 4'd2}: twiddle_cos = -8'sd64;
-      {5'd6, 4'd3}: twiddle_cos = -8'sd127;
-      {5'd7, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd7, 4'd1}: twiddle_cos = 8'sd79;
-      {5'd7, 4'd2}: twiddle_cos = -8'sd28;
-      {5'd7, 4'd3}: twiddle_cos = -8'sd114;
-      {5'd8, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd8, 4'd1}: twiddle_cos = 8'sd90;
-      {5'd8, 4'd2}: twiddle_cos = 8'sd0;
-      {5'd8, 4'd3}: twiddle_cos = -8'sd90;
-      {5'd8, 4'd4}: twiddle_cos = -8'sd127;
-      {5'd9, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd9, 4'd1}: twiddle_cos = 8'sd97;
-      {5'd9, 4'd2}: twiddle_cos = 8'sd22;
-      {5'd9, 4'd3}: twiddle_cos = -8'sd64;
-      {5'd9, 4'd4}: twiddle_cos = -8'sd119;
-      {5'd10, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd10, 4'd1}: twiddle_cos = 8'sd103;
-      {5'd10, 4'd2}: twiddle_cos = 8'sd39;
-      {5'd10, 4'd3}: twiddle_cos = -8'sd39;
-      {5'd10, 4'd4}: twiddle_cos = -8'sd103;
-      {5'd10, 4'd5}: twiddle_cos = -8'sd127;
-      {5'd11, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd11, 4'd1}: twiddle_cos = 8'sd107;
-      {5'd11, 4'd2}: twiddle_cos = 8'sd53;
-      {5'd11, 4'd3}: twiddle_cos = -8'sd18;
-      {5'd11, 4'd4}: twiddle_cos = -8'sd83;
-      {5'd11, 4'd5}: twiddle_cos = -8'sd122;
-      {5'd12, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd12, 4'd1}: twiddle_cos = 8'sd110;
-      {5'd12, 4'd2}: twiddle_cos = 8'sd64;
-      {5'd12, 4'd3}: twiddle_cos = 8'sd0;
-      {5'd12, 4'd4}: twiddle_cos = -8'sd64;
-      {5'd12, 4'd5}: twiddle_cos = -8'sd110;
-      {5'd12, 4'd6}: twiddle_cos = -8'sd127;
-      {5'd13, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd13, 4'd1}: twiddle_cos = 8'sd112;
-      {5'd13, 4'd2}: twiddle_cos = 8'sd72;
-      {5'd13, 4'd3}: twiddle_cos = 8'sd15;
-      {5'd13, 4'd4}: twiddle_cos = -8'sd45;
-      {5'd13, 4'd5}: twiddle_cos = -8'sd95;
-      {5'd13, 4'd6}: twiddle_cos = -8'sd123;
-      {5'd14, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd14, 4'd1}: twiddle_cos = 8'sd114;
-      {5'd14, 4'd2}: twiddle_cos = 8'sd79;
-      {5'd14, 4'd3}: twiddle_cos = 8'sd28;
-      {5'd14, 4'd4}: twiddle_cos = -8'sd28;
-      {5'd14, 4'd5}: twiddle_cos = -8'sd79;
-      {5'd14, 4'd6}: twiddle_cos = -8'sd114;
-      {5'd14, 4'd7}: twiddle_cos = -8'sd127;
-      {5'd15, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd15, 4'd1}: twiddle_cos = 8'sd116;
-      {5'd15, 4'd2}: twiddle_cos = 8'sd85;
-      {5'd15, 4'd3}: twiddle_cos = 8'sd39;
-      {5'd15, 4'd4}: twiddle_cos = -8'sd13;
-      {5'd15, 4'd5}: twiddle_cos = -8'sd64;
-      {5'd15, 4'd6}: twiddle_cos = -8'sd103;
-      {5'd15, 4'd7}: twiddle_cos = -8'sd124;
-      {5'd16, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd16, 4'd1}: twiddle_cos = 8'sd117;
-      {5'd16, 4'd2}: twiddle_cos = 8'sd90;
-      {5'd16, 4'd3}: twiddle_cos = 8'sd49;
-      {5'd16, 4'd4}: twiddle_cos = 8'sd0;
-      {5'd16, 4'd5}: twiddle_cos = -8'sd49;
-      {5'd16, 4'd6}: twiddle_cos = -8'sd90;
-      {5'd16, 4'd7}: twiddle_cos = -8'sd117;
-      {5'd16, 4'd8}: twiddle_cos = -8'sd127;
-      {5'd17, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd17, 4'd1}: twiddle_cos = 8'sd118;
-      {5'd17, 4'd2}: twiddle_cos = 8'sd94;
-      {5'd17, 4'd3}: twiddle_cos = 8'sd57;
-      {5'd17, 4'd4}: twiddle_cos = 8'sd12;
-      {5'd17, 4'd5}: twiddle_cos = -8'sd35;
-      {5'd17, 4'd6}: twiddle_cos = -8'sd77;
-      {5'd17, 4'd7}: twiddle_cos = -8'sd108;
-      {5'd17, 4'd8}: twiddle_cos = -8'sd125;
-      {5'd18, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd18, 4'd1}: twiddle_cos = 8'sd119;
-      {5'd18, 4'd2}: twiddle_cos = 8'sd97;
-      {5'd18, 4'd3}: twiddle_cos = 8'sd64;
-      {5'd18, 4'd4}: twiddle_cos = 8'sd22;
-      {5'd18, 4'd5}: twiddle_cos = -8'sd22;
-      {5'd18, 4'd6}: twiddle_cos = -8'sd64;
-      {5'd18, 4'd7}: twiddle_cos = -8'sd97;
-      {5'd18, 4'd8}: twiddle_cos = -8'sd119;
-      {5'd18, 4'd9}: twiddle_cos = -8'sd127;
-      {5'd19, 4'd0}: twiddle_cos = 8'sd127;
-      {5'd19, 4'd1}: twiddle_cos = 8'sd120;
-      {5'd19, 4'd2}: twiddle_cos = 8'sd100;
-      {5'd19, 4'd3}: twiddle_cos = 8'sd69;
-      {5'd19, 4'd4}: twiddle_cos = 8'sd31;
-      {5'd19, 4'd5}: twiddle_cos = -8'sd10;
-      {5'd19, 4'd6}: twiddle_cos = -8'sd51;
-      {5'd19, 4'd7}: twiddle_cos = -8'sd86;
-      {5'd19, 4'd8}: twiddle_cos = -8'sd112;
-      {5'd19, 4'd9}: twiddle_cos = -8'sd125;
-      default: twiddle_cos = 8'sd0;
-    endcase
-  end
+  // constant tables, generated by model/rtl_tables.py
+  localparam logic [64*16-1:0] RECIPROCALS = {
+    16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+    16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+    16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000,
+    16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0000, 16'h0400,
+    16'h0421, 16'h0444, 16'h046a, 16'h0492, 16'h04be, 16'h04ec, 16'h051f, 16'h0555,
+    16'h0591, 16'h05d1, 16'h0618, 16'h0666, 16'h06bd, 16'h071c, 16'h0788, 16'h0800,
+    16'h0889, 16'h0925, 16'h09d9, 16'h0aab, 16'h0ba3, 16'h0ccd, 16'h0e39, 16'h1000,
+    16'h1249, 16'h1555, 16'h199a, 16'h2000, 16'h2aab, 16'h4000, 16'h8000, 16'h0000
+  };
 
-  always_comb begin
-    case ({n_sb, twiddle_index})
-      {5'd1, 4'd0}: twiddle_sin = 7'd0;
-      {5'd2, 4'd0}: twiddle_sin = 7'd0;
-      {5'd2, 4'd1}: twiddle_sin = 7'd0;
-      {5'd3, 4'd0}: twiddle_sin = 7'd0;
-      {5'd3, 4'd1}: twiddle_sin = 7'd110;
-      {5'd4, 4'd0}: twiddle_sin = 7'd0;
-      {5'd4, 4'd1}: twiddle_sin = 7'd127;
-      {5'd4, 4'd2}: twiddle_sin = 7'd0;
-      {5'd5, 4'd0}: twiddle_sin = 7'd0;
-      {5'd5, 4'd1}: twiddle_sin = 7'd121;
-      {5'd5, 4'd2}: twiddle_sin = 7'd75;
-      {5'd6, 4'd0}: twiddle_sin = 7'd0;
-      {5'd6, 4'd1}: twiddle_sin = 7'd110;
-      {5'd6, 4'd2}: twiddle_sin = 7'd110;
-      {5'd6, 4'd3}: twiddle_sin = 7'd0;
-      {5'd7, 4'd0}: twiddle_sin = 7'd0;
-      {5'd7, 4'd1}: twiddle_sin = 7'd99;
-      {5'd7, 4'd2}: twiddle_sin = 7'd124;
-      {5'd7, 4'd3}: twiddle_sin = 7'd55;
-      {5'd8, 4'd0}: twiddle_sin = 7'd0;
-      {5'd8, 4'd1}: twiddle_sin = 7'd90;
-      {5'd8, 4'd2}: twiddle_sin = 7'd127;
-      {5'd8, 4'd3}: twiddle_sin = 7'd90;
-      {5'd8, 4'd4}: twiddle_sin = 7'd0;
-      {5'd9, 4'd0}: twiddle_sin = 7'd0;
-      {5'd9, 4'd1}: twiddle_sin = 7'd82;
-      {5'd9, 4'd2}: twiddle_sin = 7'd125;
-      {5'd9, 4'd3}: twiddle_sin = 7'd110;
-      {5'd9, 4'd4}: twiddle_sin = 7'd43;
-      {5'd10, 4'd0}: twiddle_sin = 7'd0;
-      {5'd10, 4'd1}: twiddle_sin = 7'd75;
-      {5'd10, 4'd2}: twiddle_sin = 7'd121;
-      {5'd10, 4'd3}: twiddle_sin = 7'd121;
-      {5'd10, 4'd4}: twiddle_sin = 7'd75;
-      {5'd10, 4'd5}: twiddle_sin = 7'd0;
-      {5'd11, 4'd0}: twiddle_sin = 7'd0;
-      {5'd11, 4'd1}: twiddle_sin = 7'd69;
-      {5'd11, 4'd2}: twiddle_sin = 7'd116;
-      {5'd11, 4'd3}: twiddle_sin = 7'd126;
-      {5'd11, 4'd4}: twiddle_sin = 7'd96;
-      {5'd11, 4'd5}: twiddle_sin = 7'd36;
-      {5'd12, 4'd0}: twiddle_sin = 7'd0;
-      {5'd12, 4'd1}: twiddle_sin = 7'd64;
-      {5'd12, 4'd2}: twiddle_sin = 7'd110;
-      {5'd12, 4'd3}: twiddle_sin = 7'd127;
-      {5'd12, 4'd4}: twiddle_sin = 7'd110;
-      {5'd12, 4'd5}: twiddle_sin = 7'd64;
-      {5'd12, 4'd6}: twiddle_sin = 7'd0;
-      {5'd13, 4'd0}: twiddle_sin = 7'd0;
-      {5'd13, 4'd1}: twiddle_sin = 7'd59;
-      {5'd13, 4'd2}: twiddle_sin = 7'd105;
-      {5'd13, 4'd3}: twiddle_sin = 7'd126;
-      {5'd13, 4'd4}: twiddle_sin = 7'd119;
-      {5'd13, 4'd5}: twiddle_sin = 7'd84;
-      {5'd13, 4'd6}: twiddle_sin = 7'd30;
-      {5'd14, 4'd0}: twiddle_sin = 7'd0;
-      {5'd14, 4'd1}: twiddle_sin = 7'd55;
-      {5'd14, 4'd2}: twiddle_sin = 7'd99;
-      {5'd14, 4'd3}: twiddle_sin = 7'd124;
-      {5'd14, 4'd4}: twiddle_sin = 7'd124;
-      {5'd14, 4'd5}: twiddle_sin = 7'd99;
-      {5'd14, 4'd6}: twiddle_sin = 7'd55;
-      {5'd14, 4'd7}: twiddle_sin = 7'd0;
-      {5'd15, 4'd0}: twiddle_sin = 7'd0;
-      {5'd15, 4'd1}: twiddle_sin = 7'd52;
-      {5'd15, 4'd2}: twiddle_sin = 7'd94;
-      {5'd15, 4'd3}: twiddle_sin = 7'd121;
-      {5'd15, 4'd4}: twiddle_sin = 7'd126;
-      {5'd15, 4'd5}: twiddle_sin = 7'd110;
-      {5'd15, 4'd6}: twiddle_sin = 7'd75;
-      {5'd15, 4'd7}: twiddle_sin = 7'd26;
-      {5'd16, 4'd0}: twiddle_sin = 7'd0;
-      {5'd16, 4'd1}: twiddle_sin = 7'd49;
-      {5'd16, 4'd2}: twiddle_sin = 7'd90;
-      {5'd16, 4'd3}: twiddle_sin = 7'd117;
-      {5'd16, 4'd4}: twiddle_sin = 7'd127;
-      {5'd16, 4'd5}: twiddle_sin = 7'd117;
-      {5'd16, 4'd6}: twiddle_sin = 7'd90;
-      {5'd16, 4'd7}: twiddle_sin = 7'd49;
-      {5'd16, 4'd8}: twiddle_sin = 7'd0;
-      {5'd17, 4'd0}: twiddle_sin = 7'd0;
-      {5'd17, 4'd1}: twiddle_sin = 7'd46;
-      {5'd17, 4'd2}: twiddle_sin = 7'd86;
-      {5'd17, 4'd3}: twiddle_sin = 7'd114;
-      {5'd17, 4'd4}: twiddle_sin = 7'd126;
-      {5'd17, 4'd5}: twiddle_sin = 7'd122;
-      {5'd17, 4'd6}: twiddle_sin = 7'd101;
-      {5'd17, 4'd7}: twiddle_sin = 7'd67;
-      {5'd17, 4'd8}: twiddle_sin = 7'd23;
-      {5'd18, 4'd0}: twiddle_sin = 7'd0;
-      {5'd18, 4'd1}: twiddle_sin = 7'd43;
-      {5'd18, 4'd2}: twiddle_sin = 7'd82;
-      {5'd18, 4'd3}: twiddle_sin = 7'd110;
-      {5'd18, 4'd4}: twiddle_sin = 7'd125;
-      {5'd18, 4'd5}: twiddle_sin = 7'd125;
-      {5'd18, 4'd6}: twiddle_sin = 7'd110;
-      {5'd18, 4'd7}: twiddle_sin = 7'd82;
-      {5'd18, 4'd8}: twiddle_sin = 7'd43;
-      {5'd18, 4'd9}: twiddle_sin = 7'd0;
-      {5'd19, 4'd0}: twiddle_sin = 7'd0;
-      {5'd19, 4'd1}: twiddle_sin = 7'd41;
-      {5'd19, 4'd2}: twiddle_sin = 7'd78;
-      {5'd19, 4'd3}: twiddle_sin = 7'd106;
-      {5'd19, 4'd4}: twiddle_sin = 7'd123;
-      {5'd19, 4'd5}: twiddle_sin = 7'd127;
-      {5'd19, 4'd6}: twiddle_sin = 7'd116;
-      {5'd19, 4'd7}: twiddle_sin = 7'd93;
-      {5'd19, 4'd8}: twiddle_sin = 7'd60;
-      {5'd19, 4'd9}: twiddle_sin = 7'd21;
-      default: twiddle_sin = 7'd0;
-    endcase
-  end
+  localparam logic [512*15-1:0] TWIDDLES = {
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4195, 15'h483c,
+    15'h555d, 15'h66f4, 15'h7b7f, 15'h0ffb, 15'h22ea, 15'h324e, 15'h3c29, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4080, 15'h44ab,
+    15'h4fd2, 15'h606e, 15'h757d, 15'h0b7d, 15'h206e, 15'h30d2, 15'h3bab, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4197,
+    15'h4a43, 15'h59e5, 15'h6efa, 15'h067e, 15'h1cf2, 15'h2f56, 15'h3b2e, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4080,
+    15'h45b1, 15'h535a, 15'h67f5, 15'h007f, 15'h18f5, 15'h2d5a, 15'h3ab1, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h421a, 15'h4ccb, 15'h606e, 15'h79fe, 15'h13f9, 15'h2ade, 15'h3a34, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h4080, 15'h4737, 15'h58e3, 15'h727c, 15'h0e7c, 15'h27e3, 15'h3937, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h429e, 15'h50d4, 15'h69f7, 15'h07fe, 15'h2469, 15'h383b, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h4080, 15'h4940, 15'h606e, 15'h007f, 15'h206e, 15'h3740, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h4324, 15'h56e0, 15'h777e, 15'h1af4, 15'h35c5, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h4080, 15'h4ccb, 15'h6cf9, 15'h13f9, 15'h33cb, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h44ab, 15'h606e, 15'h0b7d, 15'h30d2, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h4080, 15'h535a, 15'h007f, 15'h2d5a, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4737, 15'h727c, 15'h27e3, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4080, 15'h606e, 15'h206e, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4ccb, 15'h13f9, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4080, 15'h007f, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h606e, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h4080, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h3f80,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000,
+    15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000, 15'h0000
+  };
+  // end of constant tables
+
+  // RECIP(c) = floor(32768 / c + 1/2) at c, 127 cos and 127 sin at {N, r}
+  assign {twiddle_cos, twiddle_sin} = TWIDDLES[15 * 32'({n_sb, twiddle_index}) +: 15];
 
   typedef enum logic [2:0] {
     IDLE,
@@ -459,7 +271,7 @@ module csie_delay (
     subband_high      <= subband_first + (10'd4 << sb_size);
     band_high         <= 10'(prb_start) + 10'(n_prb);
     prb_count         <= 6'(count_high - count_low);
-    reciprocal        <= reciprocal_of(prb_count);
+    reciprocal        <= RECIPROCALS[16 * 32'(prb_count) +: 16];
     select_antenna[0] <= average_antenna;
     select_antenna[1] <= select_antenna[0];
     select_antenna[2] <= select_antenna[1];
