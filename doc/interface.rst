@@ -149,5 +149,7 @@ the clocks running. From the moment a reset is asserted, the handshake
 outputs of its domain are low: elem_ready and rpt_valid for rst_n, and
 s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid and
 irq for axi_rst_n. The effect of each reset alone is in the specification
-(Clocks and resets). An access may start in the first cycle after its reset
-ends.
+(Clocks and resets). Each synchronized reset is released on the second rising
+edge of its clock after the pin rises, and a transfer of that domain can
+complete from the next edge on. An access may start in the first cycle after
+its reset ends.
