@@ -1,0 +1,67 @@
+# checks that the sign-off command does not make
+CHECK_OUT ?= $(BUILD)/checks
+CHECK_PNR ?= $(BUILD)/pnr
+SIGNOFF_OUT ?= $(BUILD)/signoff/csie
+
+include tools/checks.mk
+
+# the routed layout where it exists, else the placed one with stitched chains
+SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_PNR)/final.v) $(CHECK_PNR)/3_place.v)
+LAYOUT_DEF ?= $(firstword $(wildcard $(CHECK_PNR)/final.def) $(CHECK_PNR)/3_place.def)
+
+# the sign-off run's own netlist and slow-corner parasitics
+BALANCE_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
+BALANCE_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow.spef
+# set BALANCE_IDEAL_CLOCKS=1 for a netlist without its clock tree
+BALANCE_IDEAL_CLOCKS ?=
+BALANCE_ENV = NETLIST=$(BALANCE_NETLIST) SPEF=$(BALANCE_SPEF) SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
+              SETTINGS=flow/settings.tcl IDEAL_CLOCKS=$(BALANCE_IDEAL_CLOCKS)
+
+FANOUT_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+
+OWN_CHECKS = scan-shift xcheck slvt-share stage-balance register-fanout
+OWN_SELFTESTS = scan-shift-selftest xcheck-fault slvt-share-selftest stage-balance-selftest register-fanout-mutant
+
+.PHONY: own-checks own-checks-selftest slvt-share slvt-share-selftest stage-balance stage-balance-selftest \
+        register-fanout register-fanout-mutant
+
+# every check runs, and the target fails if any of them failed
+own-checks own-checks-selftest:
+	@failed=""; \
+	for check in $(if $(filter own-checks,$@),$(OWN_CHECKS),$(OWN_SELFTESTS)); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FAIL $@:$$failed"; exit 1; fi; \
+	echo "PASS $@"
+
+slvt-share:
+	python3 scripts/slvt_share.py $(LAYOUT_DEF)
+
+slvt-share-selftest:
+	python3 scripts/slvt_share.py $(LAYOUT_DEF) --selftest-bad
+
+stage-balance:
+	mkdir -p $(CHECK_OUT)
+	$(BALANCE_ENV) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/stage_balance.tcl \
+	    > $(CHECK_OUT)/stage_balance.log 2>&1; status=$$?; \
+	    grep -v "^Warning" $(CHECK_OUT)/stage_balance.log | tail -n 30; exit $$status
+
+stage-balance-selftest:
+	mkdir -p $(CHECK_OUT)
+	$(BALANCE_ENV) SELFTEST_BAD=1 sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/stage_balance.tcl \
+	    > $(CHECK_OUT)/stage_balance_selftest.log 2>&1; status=$$?; \
+	    grep "^damage\|PASS\|FAIL\|Error" $(CHECK_OUT)/stage_balance_selftest.log; exit $$status
+
+# the floorplan check counts register loads through buffers and inverters; only its fanout line is judged here
+register-fanout:
+	mkdir -p $(CHECK_OUT)
+	-$(FANOUT_CHECK) $(LAYOUT_DEF) > $(CHECK_OUT)/fanout.log 2>&1
+	grep "register fanout\|cannot run" $(CHECK_OUT)/fanout.log
+	grep -q "^PASS register fanout" $(CHECK_OUT)/fanout.log
+
+register-fanout-mutant:
+	mkdir -p $(CHECK_OUT)
+	-$(FANOUT_CHECK) --mutate fanout $(LAYOUT_DEF) > $(CHECK_OUT)/fanout_mutant.log 2>&1
+	grep "^mutant\|register fanout\|cannot run" $(CHECK_OUT)/fanout_mutant.log
+	grep -q "^FAIL register fanout" $(CHECK_OUT)/fanout_mutant.log
