@@ -423,6 +423,16 @@ port with a bit mask (wclk, wen_in, waddr_in, wdata_in, wmask_in). The
 fakeram_256x128 has one port (clk, ce_in, we_in, addr_in, wd_in, rd_out) that
 reads when ce_in is 1 and we_in is 0.
 
+Size
+~~~~
+
+LANES is 12. It was set from the first synthesis of the complete RTL with
+every register kept, to come nearest the planned 78,000 cells: 86,299 cells
+at 16 lanes, 79,681 at 12 and 75,799 at 11. The block therefore holds 12
+accumulator SRAMs and 4 subband SRAMs, 16 in all, and a vector takes S = 44
+cycles. The throughput goal holds at this size (occasion_cycles x LANES is
+574,752 in the workload run, against 584,000).
+
 Readback bus
 ~~~~~~~~~~~~
 
@@ -430,3 +440,118 @@ Outside accumulate, the lanes' read ports serve a pipelined 64-bit readback
 bus that passes through the lanes. A request names an entry k, and the entry
 returns a fixed number of cycles later, in request order. The beam engine
 owns the bus in beam, and the AXI covariance window at other times.
+
+Physical plan
+-------------
+
+Outline
+~~~~~~~
+
+The die is a rectangle of aspect 1.6:1 with the long edge north. Its core
+holds the synthesized standard cells, counted with their scan flops, and the
+macros at 62% starting utilization. The core keeps a margin of 2.16 um (eight
+rows) to the die edge, and rows and sites are whole.
+
+==================================  ====================
+quantity                            value
+==================================  ====================
+standard cells with scan flops      12,837.7 um2
+macros (12 x 234.08, 4 x 1,404.48)  8,426.9 um2
+core area at 62%                    34,297.6 um2
+core (539 rows x 4,362 sites)       235.548 x 145.530 um
+die                                 239.868 x 149.850 um
+==================================  ====================
+
+The figures are those of run 05 (Layout runs) on the 78,711-cell netlist. The
+rows and sites are frozen with the RTL, so later netlists keep this outline.
+
+Floorplan
+~~~~~~~~~
+
+========================  =========================================================
+region                    contents
+========================  =========================================================
+north band                SB0 (R90) at the north-west corner, SB1 (R90) at the
+                          north-east, element ingress, despreader, pilot, vector
+                          stage and subband accumulator between them
+lane field, north half    lanes 0 to 5 in strips 39 um wide, each SRAM at the north
+                          end of its strip with its pins towards the lane
+centre                    broadcast register and sequencer along an east-west spine
+lane field, south half    lanes 6 to 11, each SRAM at the south end of its strip
+south band                SB2 (R270) at the south-west corner, SB3 (R270) at the
+                          south-east, beam and delay engines, quantizer,
+                          registers and AXI slave between them
+========================  =========================================================
+
+The subband SRAMs are turned so that their pin edge, west in the LEF, faces
+the centre of the die. The lane SRAMs are not turned, and each lane's
+accumulate logic (its product registers and saturating adders) is fenced in
+a region 8.1 um wide at its SRAM's pin edge, because the loop from SRAM read
+data to write data has one cycle. Every macro has a 2.16 um halo with a
+placement blockage. Macros, pins and fences are placed by scripts that find
+them by query.
+
+Pins
+~~~~
+
+The 198 stream pins stand on the north edge, west to east in index order
+(antenna-major, I before Q, LSB first): elem_data[0] to elem_data[127],
+elem_valid, elem_last, elem_ready, then rpt_data[0] to rpt_data[63],
+rpt_valid, rpt_last and rpt_ready. The 154 AXI, interrupt, clock, reset and
+scan pins stand on the south edge. Pins are on M5 and M7.
+
+Power grid
+~~~~~~~~~~
+
+=====  ===========================  ========  ========
+layer  use                          width um  pitch um
+=====  ===========================  ========  ========
+M1 M2  followpin rails              0.018     row
+M5     straps                       0.12      5.4
+M6     straps                       0.288     5.4
+M7     straps                       0.544     10.8
+M8     mesh                         1.6       21.6
+M9     mesh, block supply pins      1.6       21.6
+=====  ===========================  ========  ========
+
+Over each lane SRAM, M5 straps at 1.35 um cross its east-west M4 supply
+stripes. Over each turned subband SRAM the stripes run north to south, so M6
+straps at 2.7 um cross them through M4 to M6 via stacks. The M6 to M7 vias
+use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, for the via
+spacing rules. Signal routing uses M2 to M7, and M8 and M9 carry only the
+grid.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Each clock has its own tree from its south pin, built after placement, with
+the SRAM clock pins on the register tree. The two trees share no path, so
+their balance at the registers that exchange data is checked at SS and FF,
+and every crossing bit is padded for hold at FF.
+
+Every flop except the four synchronizer flops is swapped for SDFHx1 after
+the floorplan. After the first global placement the chains are stitched by
+location: chain 0 holds the 303 axi_clk flops and chains 1 to 15 hold the
+clk flops, 1,076 or 1,077 each (run 05). After that placement a flow stage
+copies every broadcast and sequencer register with more than 16 loads,
+grouping the loads by location, so that none drives more than 16 input pins
+counted through buffers and inverters.
+
+Budgets
+~~~~~~~
+
+=================================  =====================================================
+path                               budget
+=================================  =====================================================
+stream input or output             300 ps outside, the rest of the 740.7 ps period inside
+AXI ports and irq                  740 ps outside of 1481.4 ps
+scan ports in shift mode           4 ns outside of 10 ns
+lane stage                         one period, every stage within 120 ps of the slowest
+accumulate loop                    740.7 - 22 - 218 x 1.1 - 50 x 1.1 = 424 ps for the add
+clk to axi_clk and back            one clk period
+=================================  =====================================================
+
+Setup uncertainty is 22 ps and hold uncertainty 8 ps, with 5% derates early
+and late (10% on the SRAMs, whose Liberty is a typical view only). Figures
+that depend on the SRAM timing are therefore estimates. SLVT cells are at
+most 28% of all cells.
