@@ -43,3 +43,13 @@ clean:
 model-check:
 	python3 model/check_model.py
 	python3 model/rtl_tables.py --check
+
+# continuous integration: sources, bench with mutants and coverage, the flow at full size and its checks
+CI_JOBS ?= 8
+
+.PHONY: ci ci-bench
+
+ci-bench:
+	signoff run signoff/csie.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+
+ci: model-check lint ci-bench synth place check early-place ci-flow own-checks-ci

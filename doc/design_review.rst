@@ -4,7 +4,8 @@ Porphyry-CSIE design review
 The architecture plan was reviewed before the RTL by readings that had only
 the requirements and the plan, each working concrete cases through the
 design. The table keeps every finding, the change that followed and the test
-or run that covers it. Test names are runs of the testbench (``+test=NAME``)
+or run that covers it. DR-14 came from the first detailed route and changes
+the floorplan of DR-9. Test names are runs of the testbench (``+test=NAME``)
 or checks of the model (``model/check_model.py``) and of the flow.
 
 .. list-table::
@@ -95,3 +96,15 @@ or checks of the model (``model/check_model.py``) and of the flow.
      - the definition says so, and the same run reads back the whole
        covariance
      - workload run (528 entries read back)
+   * - DR-14
+     - the subband SRAMs turned R90 and R270 (DR-9) leave their M4 pins on a
+       north or south edge, where M4 runs along the edge and the macro's M4
+       obstruction covers its whole area, so a pin can only be left by a
+       wrong-way jog or a via whose enclosure enters the obstruction; the
+       first detailed route left about 2,560 router markers at those pins
+     - serious
+     - the subband SRAMs stand unturned in two columns on each side, mirrored
+       on the west, so that the pin edge still faces the centre; the macro
+       grid over them uses M5 straps as over the lane SRAMs
+     - detailed route of the layout flow (router markers at the SRAM pins);
+       floorplan check (orientation and pin-edge facing)

@@ -65,3 +65,8 @@ register-fanout-mutant:
 	-$(FANOUT_CHECK) --mutate fanout $(LAYOUT_DEF) > $(CHECK_OUT)/fanout_mutant.log 2>&1
 	grep "^mutant\|register fanout\|cannot run" $(CHECK_OUT)/fanout_mutant.log
 	grep -q "^FAIL register fanout" $(CHECK_OUT)/fanout_mutant.log
+
+# the lane stage balance needs the sign-off run's parasitics, so it runs with make signoff only
+.PHONY: own-checks-ci
+own-checks-ci:
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck slvt-share register-fanout"
