@@ -150,6 +150,10 @@ outputs of its domain are low: elem_ready and rpt_valid for rst_n, and
 s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid and
 irq for axi_rst_n. The effect of each reset alone is in the specification
 (Clocks and resets). Each synchronized reset is released on the second rising
-edge of its clock after the pin rises, and a transfer of that domain can
-complete from the next edge on. An access may start in the first cycle after
-its reset ends.
+edge of its clock after the pin rises, and its domain leaves reset on the
+third. The AXI ready outputs rise on that edge at the earliest, so the first
+AXI transfer after axi_rst_n completes on the fourth rising edge of axi_clk or
+later. After rst_n the generators are repositioned first (two clk cycles at
+PRB_START 0), so the first element beat is accepted on the sixth rising edge
+of clk or later. An access may start in the first cycle after its reset
+ends.

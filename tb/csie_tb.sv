@@ -1149,8 +1149,9 @@ module csie_tb;
     fork
       stream_case(1);
       begin
+        // hold the header past the search, so the report engine also waits with a word on offer
         while (occ_first_rpt < 0) @(drive_ev);
-        wait_cycles(200);
+        wait_cycles(1500);
         if (occ_first_beat >= 0) fail("b2b1 accepted its first beat while the report of b2b0 was held");
         rpt_ready_pct = 30;
         rpt_hold = 1'b0;
@@ -1554,6 +1555,48 @@ module csie_tb;
     check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, "OCC_COUNT after reset");
   endtask
 
+  // earliest handshakes after a release
+
+  // the pin goes through two synchronizer stages, the domain leaves reset on the third edge and
+  // elem_ready waits two more for the generators at PRB_START 0, so a beat can complete on the sixth
+  task automatic check_core_release();
+    int edge_number;
+    load_case(1, "small0");
+    start_block(1);
+    wait_cycles(220);
+    if (elem_ready !== 1'b1) fail("elem_ready low before the rst_n release check");
+    core_reset_now(16);
+    for (edge_number = 1; edge_number <= 40; edge_number++) begin
+      @(sample_ev);
+      if (elem_ready === 1'b1) break;
+    end
+    $display("first beat possible on clk edge %0d after rst_n rose", edge_number);
+    if (edge_number < 6) fail($sformatf("a beat could complete on clk edge %0d after rst_n rose, expected 6 at the earliest", edge_number));
+    else if (edge_number > 40) fail("elem_ready still low 40 clk cycles after rst_n rose");
+    run_case(1, 1'b0);
+  endtask
+
+  // the slave registers its ready outputs, so a read offered from the first edge completes on the fourth
+  task automatic check_axi_release();
+    int edge_number;
+    logic [1:0] bresp;
+    logic [31:0] rdata;
+    logic [1:0] rresp;
+    bit dropped;
+    pulse_reset(1'b0, 1'b1, 0, 8);
+    fork
+      axi_xfer(1'b0, 14'h0, 32'h0, 4'h0, 0, 0, 1'b1, A_ID, 1, bresp, rdata, rresp, dropped);
+      for (edge_number = 1; edge_number <= 40; edge_number++) begin
+        @(axi_sample_ev);
+        if (s_axi_arready === 1'b1) break;
+      end
+    join
+    $display("first read accepted on axi_clk edge %0d after axi_rst_n rose", edge_number);
+    if (edge_number < 4)
+      fail($sformatf("a read was accepted on axi_clk edge %0d after axi_rst_n rose, expected 4 at the earliest", edge_number));
+    if (dropped || rresp !== OKAY || rdata !== ID_VALUE) fail($sformatf("ID read after axi_rst_n gave %h/%b", rdata, rresp));
+  endtask
+
   task automatic test_reset_sweep();
     int length[3];
     logic [1:0] bresp;
@@ -1577,6 +1620,10 @@ module csie_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int access = 0; access < 3; access++)
         for (int delay = 0; delay < length[access]; delay++) sweep_one(kind, access, delay);
+
+    note("handshakes after a release");
+    check_core_release();
+    check_axi_release();
 
     write_cfg(0);
     write_reg(A_CTRL, 32'h1);
