@@ -468,28 +468,39 @@ rows and sites are frozen with the RTL, so later netlists keep this outline.
 Floorplan
 ~~~~~~~~~
 
+The subband SRAMs stand upright in two columns on each side, because their
+pins are M4 squares on one long edge and M4 runs east-west (DR-14 in the
+design review). SB0 (north-west) and SB3 (south-east) take the outer columns,
+flush with the core edge, and SB1 (north-east) and SB2 (south-west) stand one
+channel of 8.1 um further in. The two columns of a side overlap by 22.47 um,
+so that channel carries the outer SRAM's pins that face the back of the inner
+one (78 pins of SB0 need 3.74 um of M5 tracks). SB0 and SB2 are mirrored
+(DEF FN) and SB1 and SB3 unmirrored (DEF N), so every pin edge faces the
+centre, with the write pins in its north part towards the subband logic and
+the read pins in its south part towards the delay engine and quantizer.
+
 ========================  =========================================================
 region                    contents
 ========================  =========================================================
-north band                SB0 (R90) at the north-west corner, SB1 (R90) at the
-                          north-east, element ingress, despreader, pilot, vector
-                          stage and subband accumulator between them
-lane field, north half    lanes 0 to 5 in strips 39 um wide, each SRAM at the north
-                          end of its strip with its pins towards the lane
+north band (24.84 um)     element ingress, despreader, pilot, vector stage and
+                          subband accumulator, under the stream pins
+lane field, north half    lanes 0 to 5 in strips 28.2 um wide, each SRAM at the
+                          north end of its strip with its pins towards the lane
 centre                    broadcast register and sequencer along an east-west spine
 lane field, south half    lanes 6 to 11, each SRAM at the south end of its strip
-south band                SB2 (R270) at the south-west corner, SB3 (R270) at the
-                          south-east, beam and delay engines, quantizer,
-                          registers and AXI slave between them
+south band (24.84 um)     beam and delay engines, quantizer, registers and AXI
+                          slave, over the AXI, clock, reset and scan pins
 ========================  =========================================================
 
-The subband SRAMs are turned so that their pin edge, west in the LEF, faces
-the centre of the die. The lane SRAMs are not turned, and each lane's
-accumulate logic (its product registers and saturating adders) is fenced in
-a region 8.1 um wide at its SRAM's pin edge, because the loop from SRAM read
-data to write data has one cycle. Every macro has a 2.16 um halo with a
-placement blockage. Macros, pins and fences are placed by scripts that find
-them by query.
+The two corners behind the inner columns carry soft placement blockages,
+because cells there reach the rest of the die only across an SRAM. Each
+lane's accumulate logic (its product registers and saturating adders) is
+fenced in a region 8.1 um wide at its SRAM's pin edge, because the loop from
+SRAM read data to write data has one cycle. Every macro has a 2.16 um halo
+with a placement blockage and is moved by less than one track pitch so that
+its pins lie on the M4 and M5 tracks. Macros, pins and fences are placed by
+scripts that find them by query. The figures are those of run 10 (Layout
+runs).
 
 Pins
 ~~~~
@@ -514,9 +525,8 @@ M8     mesh                         1.6       21.6
 M9     mesh, block supply pins      1.6       21.6
 =====  ===========================  ========  ========
 
-Over each lane SRAM, M5 straps at 1.35 um cross its east-west M4 supply
-stripes. Over each turned subband SRAM the stripes run north to south, so M6
-straps at 2.7 um cross them through M4 to M6 via stacks. The M6 to M7 vias
+Over every SRAM, M5 straps at 1.35 um cross its east-west M4 supply
+stripes through M4 to M5 vias. The M6 to M7 vias
 use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um, for the via
 spacing rules. Signal routing uses M2 to M7, and M8 and M9 carry only the
 grid.

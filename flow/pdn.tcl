@@ -30,11 +30,12 @@ add_pdn_stripe -grid lane_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 
 add_pdn_connect -grid lane_rams -layers {M4 M5}
 add_pdn_connect -grid lane_rams -layers {M5 M6}
 
-# subband memories, turned, so their stripes run north-south
+# subband memories, supply stripes also east-west on M4
 define_pdn_grid -name subband_rams -macro -cells $subband_master_pattern -voltage_domains CORE \
   -halo $grid_halo
-add_pdn_stripe -grid subband_rams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
-add_pdn_connect -grid subband_rams -layers {M4 M6}
-add_pdn_connect -grid subband_rams -layers {M6 M7} -cut_pitch 0.078
+# the offset keeps the last strap pair clear of the stripe ends at the far edge
+add_pdn_stripe -grid subband_rams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.6
+add_pdn_connect -grid subband_rams -layers {M4 M5}
+add_pdn_connect -grid subband_rams -layers {M5 M6}
 
 pdngen

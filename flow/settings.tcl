@@ -49,9 +49,9 @@ set core_utilization 62.0
 set die_aspect 1.6
 set core_margin 2.16
 set place_site asap7sc7p5t
-# left empty, both follow from the netlist; set together, they freeze the die
-set core_rows [setting CORE_ROWS ""]
-set core_sites [setting CORE_SITES ""]
+# outline of run 05, frozen so that a new netlist keeps the die
+set core_rows [setting CORE_ROWS 539]
+set core_sites [setting CORE_SITES 4362]
 
 # macros
 set lane_master_pattern {fakeregfile_*}
@@ -59,6 +59,7 @@ set subband_master_pattern {fakeram_256x128}
 set macro_halo 2.16
 set subband_channel 8.1
 set lane_strips 6
+set lane_band 24.84
 set lane_accumulator_regexp {^g_lane\\?\[(\d+)\\?\]\.(u_acc_ram\.|u_lane\.(real|imaginary)_product_q)}
 set accumulator_width 8.1
 

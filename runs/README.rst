@@ -2,8 +2,8 @@ Layout runs
 ===========
 
 Each run that decided something about the floorplan or the placement has a record here. The table
-``runs.csv`` holds the main figures of every run, and ``csie_placed.png`` is the placed layout of run 05,
-drawn from its DEF. Cell area is that of the standard cells without taps.
+``runs.csv`` holds the main figures of every run, and ``csie_placed.png`` is the placed layout of
+run 10, drawn from its DEF. Cell area is that of the standard cells without taps.
 
 =======================  ======================================================================
 record                   subject
@@ -12,8 +12,12 @@ record                   subject
 02_accumulator_fences    accumulate logic fenced at the pin edge of each lane SRAM
 03_make_flow             runs 03 and 04 from make, die size, stage timing, congestion, checks
 05_twelve_lanes          LANES set to 12 from the first synthesis, six lane strips a half
+06_clock_tree_and_route  runs 06 to 09, clock trees, routing, ECO and the first layout stream
+10_subband_unturned      run 10, subband SRAMs upright with their pins towards the centre, router markers cleared
 =======================  ======================================================================
 
-Timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from the
-placement. Utilization counts standard cells and macros, without taps, over the core. Routing overflow is that
-of a trial global route, and DRC was not run at this stage.
+Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from
+the placement. From run 06 on it is at the SS and FF corners with built clock trees, and on extracted wires after
+detailed routing. The hold column of ``runs.csv`` then holds the worse of the two corners. Utilization counts
+standard cells and macros, without taps, over the core. Routing overflow is that of a trial global route up to run
+05, and the drc column counts the router's markers.

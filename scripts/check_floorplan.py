@@ -52,7 +52,7 @@ def read_settings(path):
     needed = ["core_utilization", "die_aspect", "macro_halo", "pin_layers", "signal_layers", "clock_layers",
               "scan_master", "sync_master_pattern", "scan_chains", "clone_fanout_limit",
               "clone_register_patterns", "lane_master_pattern", "subband_master_pattern", "lane_strips",
-              "max_placed_utilization"]
+              "subband_channel", "max_placed_utilization"]
     missing = [name for name in needed if name not in settings]
     if missing:
         raise CannotRun(f"settings lack {', '.join(missing)}")
@@ -480,6 +480,7 @@ def check_macros(report, settings, layout, masters, netlist):
         elif fnmatch.fnmatchcase(master, settings["lane_master_pattern"]):
             lanes[index_of(name)] = name
     problems = []
+    subband_boxes = {}
     if sorted(subband) != [0, 1, 2, 3]:
         problems.append(f"subband memories {sorted(subband)}")
     for index, name in sorted(subband.items()):
@@ -488,15 +489,24 @@ def check_macros(report, settings, layout, masters, netlist):
         box = footprint(component, master)
         north = index < 2
         west = index % 2 == 0
-        wanted = "W" if north else "E"
+        wanted = "FN" if west else "N"
         if component["orient"] != wanted:
-            problems.append(f"subband {index} is {component['orient']}, not {'R90' if north else 'R270'}")
+            problems.append(f"subband {index} is {component['orient']}, not {wanted}")
         middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         if (middle_y > centre_y) != north or (middle_x < centre_x) != west:
             problems.append(f"subband {index} in the wrong corner")
         side = pin_edge(component, master)
-        if side != ("south" if north else "north"):
+        if side != ("east" if west else "west"):
             problems.append(f"subband {index} pins face {side}")
+        subband_boxes[index] = box
+    channel = float(settings["subband_channel"])
+    for north_index, south_index in ((0, 2), (1, 3)):
+        if north_index not in subband_boxes or south_index not in subband_boxes:
+            continue
+        first, second = subband_boxes[north_index], subband_boxes[south_index]
+        gap = max(second[0] - first[2], first[0] - second[2])
+        if gap < channel - 0.1:
+            problems.append(f"subband {north_index} and {south_index} {gap:.2f} um apart, channel {channel} um")
     strips = int(settings["lane_strips"])
     if sorted(lanes) != list(range(2 * strips)):
         problems.append(f"lane memories {sorted(lanes)}")
@@ -533,7 +543,7 @@ def check_macros(report, settings, layout, masters, netlist):
         if order != sorted(order):
             problems.append(f"lane strips out of order in the {'north' if north else 'south'}: {order}")
     report.item("macros", not problems,
-                f"{len(subband)} subband memories (R90 north, R270 south, pins to the centre), {len(lanes)} lane "
+                f"{len(subband)} subband memories (FN west, N east, pins to the centre), {len(lanes)} lane "
                 "memories in strips, pins towards their accumulators" + ("; " + "; ".join(problems) if problems else ""))
 
 
@@ -661,7 +671,7 @@ def mutate(layout, settings, kind):
     elif kind == "orient":
         name = next(n for n, c in components.items() if c["master"].startswith("fakeram") and index_of(n) == 0)
         components[name]["orient"] = "N"
-        detail = f"{name} unturned"
+        detail = f"{name} not mirrored, pins to the west"
     elif kind == "keepout":
         name = next(n for n, c in components.items() if c["master"].startswith("fakeregfile"))
         cell = next(n for n, c in components.items() if c["master"].startswith("INV") and c["placed"])
