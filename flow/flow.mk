@@ -60,3 +60,95 @@ picture: $(PNR)/3_place.odb flow/picture.tcl
 	DEF_FILE=$(PNR)/3_place.def IMAGE_FILE=$(PNR)/csie_placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(PNR)/logs/picture.log 2>&1
 	convert $(PNR)/csie_placed_full.png -resize 900x -colors 64 runs/csie_placed.png
+
+# stages behind placement, timed at the slow and fast corners with scan_en free
+FLOW_SDC := constraints/flow_pnr.sdc
+LATE_INPUTS := $(PNR_COMMON) flow/stage_setup.tcl $(FLOW_SDC) $(SDC_FUNC) $(PNR_HOOKS_FILE)
+
+# the wall time of each stage goes to logs/times.txt
+define late-stage
+mkdir -p $(PNR)/logs
+start=$$(date +%s); \
+FLOW_SDC=$(FLOW_SDC) $(PNR_ENV) $(PNR_RUN) $(1) > $(PNR)/logs/$(2).log 2>&1 || { tail -n 30 $(PNR)/logs/$(2).log; exit 1; }; \
+echo "$(2) $$(( $$(date +%s) - start )) s" >> $(PNR)/logs/times.txt
+endef
+
+.PHONY: cts global-route route eco finish gds picture-routed ci-flow signoff
+
+cts: $(PNR)/4_cts.odb
+global-route: $(PNR)/5_1_global.odb
+route: $(PNR)/5_route.odb
+eco: $(PNR)/5_eco.odb
+finish: $(PNR)/final.odb
+gds: $(PNR)/final.gds
+
+$(PNR)/cts.sha: $(PNR)/3_place.odb FORCE
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/cts.tcl -- $(PNR_SETTINGS)
+
+$(PNR)/4_cts.odb: $(PNR)/cts.sha
+	$(call late-stage,flow/cts.tcl,4_cts)
+	cat $(PNR)/reports/4_cts_summary.txt
+
+$(PNR)/global_route.sha: $(PNR)/4_cts.odb FORCE
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/global_route.tcl -- $(PNR_SETTINGS)
+
+$(PNR)/5_1_global.odb: $(PNR)/global_route.sha
+	$(call late-stage,flow/global_route.tcl,5_1_global)
+	cat $(PNR)/reports/5_1_global_summary.txt
+
+$(PNR)/route.sha: $(PNR)/5_1_global.odb FORCE
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/route.tcl -- $(PNR_SETTINGS)
+
+$(PNR)/5_route.odb: $(PNR)/route.sha
+	$(call late-stage,flow/route.tcl,5_2_route)
+	cat $(PNR)/reports/5_route_summary.txt
+
+$(PNR)/eco.sha: $(PNR)/5_route.odb FORCE
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/eco.tcl -- $(PNR_SETTINGS)
+
+$(PNR)/5_eco.odb: $(PNR)/eco.sha
+	$(call late-stage,flow/eco.tcl,5_3_eco)
+	cat $(PNR)/reports/5_eco_summary.txt
+
+$(PNR)/finish.sha: $(PNR)/5_eco.odb FORCE
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/finish.tcl -- $(PNR_SETTINGS)
+
+$(PNR)/final.odb: $(PNR)/finish.sha
+	$(call late-stage,flow/finish.tcl,6_finish)
+	cat $(PNR)/reports/6_final_summary.txt
+
+# layout stream, cells kept as instances; the memories have no layout of their own
+PYTHON_EXE ?= python3
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+            $(addprefix $(PLATFORM_DIR)/lef/,fakeregfile_64x64.lef fakeregfile_128x64.lef fakeram_256x128.lef)
+GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
+
+$(PNR)/final.gds: $(PNR)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(PNR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake(ram|regfile)_.*' \
+	    --top csie --out $@ > $(PNR)/logs/6_gds.log 2>&1 || { cat $(PNR)/logs/6_gds.log; exit 1; }
+	cat $(PNR)/logs/6_gds.log
+
+picture-routed: $(PNR)/final.odb flow/picture_routed.tcl
+	DEF_FILE=$(PNR)/final.def IMAGE_FILE=$(PNR)/csie_routed_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture_routed.tcl > $(PNR)/logs/picture_routed.log 2>&1
+	convert $(PNR)/csie_routed_full.png -resize 900x -colors 64 runs/csie_routed.png
+
+# through detailed routing, failing on any marker the router leaves
+# The netlist is made first in a make of its own, because the floorplan stamp reads it without naming it.
+ci-flow:
+	$(MAKE) synth
+	$(MAKE) route
+	@violations=$$(sed -n 's/^router violations //p' $(PNR)/reports/5_route_summary.txt); \
+	if [ -z "$$violations" ]; then echo "ci-flow: no violation count in the route summary"; exit 1; fi; \
+	echo "router violations $$violations"; [ "$$violations" -eq 0 ]
+
+# from a clean checkout to the layout, then sign-off and the project's own checks, failing if any fails
+OWN_CHECKS ?=
+signoff:
+	$(MAKE) synth
+	$(MAKE) gds
+	status=0; \
+	signoff run signoff/csie.toml --out $(BUILD)/signoff || status=1; \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	exit $$status

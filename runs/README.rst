@@ -4,6 +4,8 @@ Layout runs
 Each run that decided something about the floorplan or the placement has a record here. The table
 ``runs.csv`` holds the main figures of every run, and ``csie_placed.png`` is the placed layout of
 run 10, drawn from its DEF. Cell area is that of the standard cells without taps.
+``csie_routed.png`` is the final layout of run 11, written by ``make picture-routed`` (``flow/picture_routed.tcl``)
+from its DEF.
 
 =======================  ======================================================================
 record                   subject
@@ -14,6 +16,7 @@ record                   subject
 05_twelve_lanes          LANES set to 12 from the first synthesis, six lane strips a half
 06_clock_tree_and_route  runs 06 to 09, clock trees, routing, ECO and the first layout stream
 10_subband_unturned      run 10, subband SRAMs upright with their pins towards the centre, router markers cleared
+11_routed_twelve_lanes   twelve lanes from placement to the stream without a router marker
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from

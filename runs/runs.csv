@@ -9,15 +9,19 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 05_twelve_lanes,78711,floorplan,,,,,not run,62.0,12837.7
 05_twelve_lanes,78711,placed,22.8,0.0,-5.1,3,not run,65.0,
 06_clock_tree_and_route,84527,clock tree,-15.1,,-63.1,,not run,,
-07_clock_tree_and_route,84527,clock tree,-6.8,-14.0,-10.7,,not run,67.3,
-07_clock_tree_and_route,84527,global route,3.2,0.0,1.4,0,not run,68.4,
+07_clock_tree_and_route,84527,clock tree,-6.8,-14.0,-10.7,,not run,66.8,
+07_clock_tree_and_route,84527,global route,3.2,0.0,1.4,0,not run,68.0,
 07_clock_tree_and_route,84527,detailed route,,,,,failed (no pin access),,
-08_clock_tree_and_route,84527,clock tree,-0.5,-0.5,-3.7,,not run,67.3,
-08_clock_tree_and_route,84527,global route,2.2,0.0,3.3,0,not run,67.8,
+08_clock_tree_and_route,84527,clock tree,-0.5,-0.5,-3.7,,not run,66.9,
+08_clock_tree_and_route,84527,global route,2.2,0.0,3.3,0,not run,67.4,
 08_clock_tree_and_route,84527,detailed route,-3.1,-3.1,-1.9,,2663,,
-08_clock_tree_and_route,84527,eco,-0.7,-0.7,4.1,,2720,68.0,
+08_clock_tree_and_route,84527,eco,-0.7,-0.7,4.1,,2720,67.6,
 09_clock_tree_and_route,84527,detailed route,7.8,0.0,5.6,,2629,,
-09_clock_tree_and_route,84527,eco,7.3,0.0,7.2,,2742,68.6,
+09_clock_tree_and_route,84527,eco,7.3,0.0,7.2,,2742,68.1,
 10_subband_unturned,78711,floorplan,,,,,not run,62.0,12837.7
 10_subband_unturned,78711,placed,23.7,0.0,-9.5,0,not run,64.4,
 10_subband_unturned,78711,trial routed,11.6,0.0,1.4,0,0,,
+11_routed_twelve_lanes,78711,clock tree,-0.6,-1.2,5.0,,not run,66.7,
+11_routed_twelve_lanes,78711,global route,10.4,0.0,4.1,0,not run,67.3,
+11_routed_twelve_lanes,78711,detailed route,11.9,0.0,4.5,,0,67.3,
+11_routed_twelve_lanes,78711,final,11.9,0.0,4.5,,0,67.3,

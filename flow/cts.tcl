@@ -1,0 +1,248 @@
+source [file join [file dirname [info script]] stage_setup.tcl]
+
+read_corner_libraries
+read_db $results_dir/3_place.odb
+read_sdc $pnr_sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+hook after_read_design
+
+set summary $reports_dir/4_cts_summary.txt
+file delete $summary
+
+# a buffer at every switching port, and scan_en, free in the flow constraints, gets its buffer tree here
+buffer_ports -inputs -outputs
+
+# buffer_ports passes by an input whose only loads are kept cells, as axi_rst_n into its synchronizer
+set block [ord::get_db_block]
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_index 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL"} {
+    continue
+  }
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {$unbuffered} {
+    insert_buffer -buffer_cell $port_buffer -net [get_nets [$net getName]] \
+      -buffer_name "port_buffer_$port_index" -net_name "port_buffer_$port_index"
+    puts "cts: [$bterm getName] buffered"
+    incr port_index
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
+# memory clock pins
+# The tree builder would put the memories on a macro tree of their own, clocked well before the registers, so
+# their clock pins are taken off before the tree is built and joined to the register tree afterwards.
+set memory_clock_pins {}
+foreach cell [get_cells -filter {is_memory==1} *] {
+  foreach pin [get_pins -of_objects $cell -filter {is_clock==true}] {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend memory_clock_pins [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+if {[llength $memory_clock_pins] == 0} {
+  error "cts: no memory clock pin found"
+}
+
+# trees
+set_wire_rc -clock -layer M5
+set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set root_buffer BUFx24_ASAP7_75t_L
+clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer -sink_clustering_size 24 \
+  {*}[hook clock_tree_options]
+
+proc centre_of {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|CKBUF)} [[$inst getMaster] getName]]
+}
+
+proc is_clock_gate {inst} {
+  return [regexp {^ICG} [[$inst getMaster] getName]]
+}
+
+# leaf buffers below a root, through tree buffers, for those that drive a register
+proc leaf_buffers {root} {
+  set leaves {}
+  set front [list $root]
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      set registers 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+        } elseif {[is_tree_buffer $inst]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+          incr registers
+        }
+      }
+      if {$registers > 0 && $driver ne "" && [is_tree_buffer $driver]} {
+        lappend leaves $driver
+      }
+    }
+    set front $next
+  }
+  return $leaves
+}
+
+proc buffer_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  error "cts: [$inst getName] has no input"
+}
+
+# a memory pin loads a leaf net like a dozen registers, so each memory gets a copy of the nearest leaf buffer,
+# fed from the same net, which keeps its clock in step with the registers
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set memory_index 0
+foreach entry $memory_clock_pins {
+  lassign $entry iterm root
+  set memory [$iterm getInst]
+  if {[info exists memory_clock_net($memory)]} {
+    $iterm connect $memory_clock_net($memory)
+    continue
+  }
+  lassign [centre_of [$iterm getBBox]] x y
+  set nearest ""
+  set nearest_distance -1
+  foreach leaf [leaf_buffers $root] {
+    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer below [$root getName]"
+  }
+  set buffer [odb::dbInst_create $block [$nearest getMaster] "memory_clock_buffer_$memory_index"]
+  set net [odb::dbNet_create $block "memory_clock_$memory_index"]
+  $net setSigType CLOCK
+  [buffer_input $buffer] connect [[buffer_input $nearest] getNet]
+  foreach output [$buffer getITerms] {
+    if {[$output isOutputSignal]} {
+      $output connect $net
+    }
+  }
+  $iterm connect $net
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set memory_clock_net($memory) $net
+  puts [format "cts: [$memory getName] from beside [$nearest getName], %.1f um" [expr {double($nearest_distance) / $dbu}]]
+  incr memory_index
+}
+global_connect
+detailed_placement
+
+# the two trees, balanced at their mean register arrival
+# The trees share no cell, and the smaller one is built far quicker, so buffers at its root hold it back to the
+# other at the slow corner. The fast corner follows within the ratio of the two trees' delays, which is reported.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set clocks [lmap clock [all_clocks] {get_name $clock}]
+proc arrival_gap {early late corner} {
+  return [expr {[mean_clock_arrival $late $corner] - [mean_clock_arrival $early $corner]}]
+}
+lassign $clocks first second
+if {[arrival_gap $first $second ss] > 0} {
+  set early $first
+  set late $second
+} else {
+  set early $second
+  set late $first
+}
+set balance_buffer BUFx12f_ASAP7_75t_L
+set balance_tolerance 6.0
+set balance_index 0
+set gap [arrival_gap $early $late ss]
+while {$gap > $balance_tolerance} {
+  set port [$block findBTerm $early]
+  set root [$port getNet]
+  set root_load ""
+  foreach load [$root getITerms] {
+    set root_load [$load getInst]
+  }
+  set location [centre_of [$root_load getBBox]]
+  insert_buffer -buffer_cell $balance_buffer -net [get_nets [$root getName]] \
+    -location [lmap value $location {expr {double($value) / $dbu}}] \
+    -buffer_name "${early}_balance_$balance_index" -net_name "${early}_balance_$balance_index"
+  estimate_parasitics -placement
+  set previous $gap
+  set gap [arrival_gap $early $late ss]
+  puts [format "cts: $early held back by buffer %d, gap %.1f ps" $balance_index $gap]
+  incr balance_index
+  if {$gap < 0 && -$gap > $previous} {
+    error "cts: the last balance buffer overshoots, pick a smaller one"
+  }
+  if {$balance_index > 40} {
+    error "cts: $early still $gap ps early after 40 buffers"
+  }
+}
+detailed_placement
+set out [open $summary a]
+foreach corner {ss ff} {
+  puts $out [format "%-14s %s  %s behind %s by %.1f ps, %d balance buffers" "trees" $corner $late $early \
+    [arrival_gap $early $late $corner] $balance_index]
+}
+close $out
+
+# constraints again, now with port delays at the mean clock arrival
+read_built_timing
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_corner_slack $summary "tree built"
+set clock_report $reports_dir/4_cts_clocks.txt
+file delete $clock_report
+foreach corner {ss ff} {
+  report_clock_latency -corner $corner -digits 1 >> $clock_report
+  report_clock_skew -corner $corner -digits 1 >> $clock_report
+}
+report_clock_arrivals $summary
+
+# repair at both corners
+set hold_margin 5
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_corner_slack $summary "repaired"
+report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $reports_dir/4_cts_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 >> $reports_dir/4_cts_paths.rpt
+report_design_area >> $summary
+
+write_db $results_dir/4_cts.odb
+write_def $results_dir/4_cts.def
