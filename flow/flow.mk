@@ -134,21 +134,19 @@ picture-routed: $(PNR)/final.odb flow/picture_routed.tcl
 	    openroad -exit flow/picture_routed.tcl > $(PNR)/logs/picture_routed.log 2>&1
 	convert $(PNR)/csie_routed_full.png -resize 900x -colors 64 runs/csie_routed.png
 
-# through detailed routing, failing on any marker the router leaves
+# through detailed routing and the final netlist, failing on a router violation or a negative slack that signoff/pending does not list
 # The netlist is made first in a make of its own, because the floorplan stamp reads it without naming it.
 ci-flow:
 	$(MAKE) synth
-	$(MAKE) route
-	@violations=$$(sed -n 's/^router violations //p' $(PNR)/reports/5_route_summary.txt); \
-	if [ -z "$$violations" ]; then echo "ci-flow: no violation count in the route summary"; exit 1; fi; \
-	echo "router violations $$violations"; [ "$$violations" -eq 0 ]
+	$(MAKE) finish
+	python3 scripts/flow_gate.py $(PNR)/reports/5_route_summary.txt
+	python3 scripts/flow_gate.py --selftest-bad x > $(PNR)/logs/flow_gate_selftest.log; test $$? -eq 1
 
 # from a clean checkout to the layout, then sign-off and the project's own checks, failing if any fails
-OWN_CHECKS ?=
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
 	status=0; \
-	signoff run signoff/csie.toml --out $(BUILD)/signoff || status=1; \
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) $(OWN_CHECKS) || status=1;) \
+	signoff run signoff/csie.toml --out $(BUILD)/signoff/csie || status=1; \
+	$(MAKE) own-checks || status=1; \
 	exit $$status

@@ -1,0 +1,76 @@
+#!/usr/bin/env python3
+"""Fails on a router violation or a negative slack of the layout flow that signoff/pending does not list."""
+import argparse
+import re
+import sys
+import tempfile
+
+SLACK = re.compile(r"^(\S+(?: \S+)?)\s+(ss|ff)\s+setup wns\s+(-?[\d.]+)\s+hold wns\s+(-?[\d.]+)\s*$")
+VIOLATIONS = re.compile(r"^router violations (\d+)\s*$")
+
+
+def pending_keys(path):
+    keys = []
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return keys
+    for line in lines:
+        line = line.strip()
+        if line and not line.startswith("#"):
+            keys.append(line.split()[0])
+    return keys
+
+
+def listed(keys, check):
+    return [key for key in keys if key.split(":")[1:2] == [check]]
+
+
+def judge(summary, pending):
+    keys = pending_keys(pending)
+    slacks = []
+    violations = None
+    for line in open(summary).read().splitlines():
+        match = SLACK.match(line)
+        if match:
+            slacks.append((match.group(2), float(match.group(3)), float(match.group(4))))
+        match = VIOLATIONS.match(line)
+        if match:
+            violations = int(match.group(1))
+    problems = []
+    if not slacks:
+        problems.append(f"no slack line in {summary}")
+    if violations is None:
+        problems.append(f"no router violation count in {summary}")
+    for corner, setup, hold in slacks:
+        for kind, value in (("setup", setup), ("hold", hold)):
+            if value < 0 and not listed(keys, "slack"):
+                problems.append(f"{kind} slack {value} ps at {corner}, and signoff/pending lists no slack item")
+    if violations and not listed(keys, "routing"):
+        problems.append(f"{violations} router violations, and signoff/pending lists no routing item")
+    for corner, setup, hold in slacks:
+        print(f"{corner}: setup wns {setup} ps, hold wns {hold} ps")
+    print(f"router violations: {violations}")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    print("FAIL flow gate" if problems else "PASS flow gate")
+    return 1 if problems else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("summary")
+    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--selftest-bad", action="store_true",
+                        help="judge a summary with a negative setup slack against an empty pending list")
+    args = parser.parse_args()
+    if args.selftest_bad:
+        with tempfile.NamedTemporaryFile("w", suffix=".txt", delete=False) as summary, \
+             tempfile.NamedTemporaryFile("w", delete=False) as pending:
+            summary.write("router violations 0\nrouted         ss  setup wns    -3.0  hold wns    2.0\n")
+        return judge(summary.name, pending.name)
+    return judge(args.summary, args.pending)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
