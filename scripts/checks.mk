@@ -11,7 +11,7 @@ LAYOUT_DEF ?= $(firstword $(wildcard $(CHECK_PNR)/final.def) $(CHECK_PNR)/3_plac
 
 # the sign-off run's own netlist and slow-corner parasitics
 BALANCE_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
-BALANCE_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow.spef
+BALANCE_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 # set BALANCE_IDEAL_CLOCKS=1 for a netlist without its clock tree
 BALANCE_IDEAL_CLOCKS ?=
 BALANCE_ENV = NETLIST=$(BALANCE_NETLIST) SPEF=$(BALANCE_SPEF) SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -19,8 +19,9 @@ BALANCE_ENV = NETLIST=$(BALANCE_NETLIST) SPEF=$(BALANCE_SPEF) SDC=$(SDC_FUNC) PL
 
 FANOUT_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
-OWN_CHECKS = scan-shift xcheck slvt-share stage-balance register-fanout
-OWN_SELFTESTS = scan-shift-selftest xcheck-fault slvt-share-selftest stage-balance-selftest register-fanout-mutant
+OWN_CHECKS = scan-shift xcheck slvt-share stage-balance register-fanout ir-drop
+OWN_SELFTESTS = scan-shift-selftest xcheck-fault slvt-share-selftest stage-balance-selftest register-fanout-mutant \
+                ir-drop-selftest
 
 .PHONY: own-checks own-checks-selftest slvt-share slvt-share-selftest stage-balance stage-balance-selftest \
         register-fanout register-fanout-mutant
@@ -70,3 +71,20 @@ register-fanout-mutant:
 .PHONY: own-checks-ci
 own-checks-ci:
 	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck slvt-share register-fanout"
+
+# static drop at the sign-off run's workload power, standing in while the sign-off drop check is refused
+IR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(SIGNOFF_OUT)/layout/final.def \
+         POWER_FILE=$(SIGNOFF_OUT)/power/instances.tsv OUT_DIR=$(CHECK_OUT)/ir
+.PHONY: ir-drop ir-drop-selftest
+ir-drop:
+	mkdir -p $(CHECK_OUT)/ir
+	$(IR_ENV) openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_drop.tcl \
+	    > $(CHECK_OUT)/ir/ir_drop.log 2>&1; status=$$?; \
+	    grep "^power\|static drop\|PASS\|FAIL" $(CHECK_OUT)/ir/ir_drop.log; exit $$status
+
+# twenty times the workload's power must fail the check
+ir-drop-selftest:
+	mkdir -p $(CHECK_OUT)/ir
+	$(IR_ENV) SELFTEST_BAD=1 openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/ir_drop.tcl \
+	    > $(CHECK_OUT)/ir/ir_drop_selftest.log 2>&1; status=$$?; \
+	    grep "^power\|static drop\|PASS\|FAIL" $(CHECK_OUT)/ir/ir_drop_selftest.log; test $$status -eq 1

@@ -35,3 +35,15 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets at the pins, each into its own two-stage synchronizer"
+
+# the slave answers only OKAY (0) and SLVERR (2), as the interface document gives
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 of each response is always 0"
+
+# registers are 32-bit words, AXI protection is not decoded, and no register field has bit 31
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[31]"]
+reason = "address bits 1:0 and the protection bits are ignored by the interface document, and bit 31 of every register reads 0 and is never stored"
