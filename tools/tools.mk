@@ -61,3 +61,65 @@ define run-equiv
   echo "log_file: log.txt"; } > $(EQUIV_DIR)/job.yaml
 cd $(EQUIV_DIR) && $(EQCHECK) --config job.yaml
 endef
+
+# equivalence of the routed netlist with the rtl, on copies, in a folder of its own
+# The layout drives scan_out from the stitched chains while the rtl ties it low, so the port is taken off the
+# reference and off a copy of the netlist. scan_en is held low.
+EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
+EQUIV_FINAL_THREADS ?= 8
+EQUIV_FINAL_BUDGET ?= 300
+
+define run-equiv-final
+test -z "$(filter-out 12,$(LANES))" || { echo "the reference is the rtl default of 12 lanes, not LANES=$(LANES)"; exit 1; }
+test -f $(1) || { echo "$(1) is missing: run the layout flow first"; exit 1; }
+rm -rf $(2)
+mkdir -p $(2)/in
+
+$(GATESYN) ref --top csie $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --threads $(EQUIV_FINAL_THREADS) \
+    -o $(2)/in/ref.v --findings $(2)/findings.txt $(RTL) > $(2)/ref_log.txt 2>&1 || { tail -n 20 $(2)/ref_log.txt; exit 1; }
+
+perl -0pe 's/,(\s*)scan_out\)/)/ or die "no scan_out in the port list\n"; \
+           s/^(\s*)output(\s+\[15:0\]\s+)scan_out;$$/$$1wire$$2scan_out;/m or die "no scan_out output\n"' \
+    $(1) > $(2)/in/csie.v
+
+cp -r $(BUILD)/synth/equiv/in/stages $(2)/in/stages
+cp $(BUILD)/synth/csie.v $(2)/in/stages/synthesized.v
+
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/csie.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: 'csie'"; \
+  echo "verilog_design2_top: 'csie'"; \
+  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/findings.txt && echo dont_care || echo free)"; \
+  echo "coarse_cells: true"; \
+  echo "clock: ['clk', 'axi_clk']"; \
+  echo "control_rule: off"; \
+  echo "constants: {scan_en: 0}"; \
+  echo "reset: {rst_n: 0, axi_rst_n: 0}"; \
+  echo "reset_cycles: 16"; \
+  echo "hints: ['in/stages']"; \
+  echo "threads: $(EQUIV_FINAL_THREADS)"; \
+  echo "budget_wall_s: $(EQUIV_FINAL_BUDGET)"; \
+  echo "report_json: report.json"; \
+  echo "log_file: log.txt"; } > $(2)/job.yaml
+endef
+
+.PHONY: equiv-final equiv-final-selftest
+
+equiv-final:
+	$(call run-equiv-final,$(BUILD)/pnr/final.v,$(EQUIV_FINAL_DIR))
+	cd $(EQUIV_FINAL_DIR) && $(EQCHECK) --config job.yaml > run.txt 2>&1; status=$$?; \
+	    grep -h "Verdict\|diagnosis" $(EQUIV_FINAL_DIR)/run.txt; exit $$status
+
+# Inverting the buffer that drives irq must end as a difference (exit 1). An undecided run (exit 2) fails the
+# selftest too, because the intact netlist can end that way as well.
+equiv-final-selftest:
+	rm -rf $(EQUIV_FINAL_DIR)_selftest
+	mkdir -p $(EQUIV_FINAL_DIR)_selftest
+	perl -0pe 's/\bBUF(x\d+_ASAP7_75t_\w+\s+\S+\s+\(\.A\([^()]*\),\s*\.Y\(irq\)\))/INV$$1/ or die "no buffer drives irq\n"' \
+	    $(BUILD)/pnr/final.v > $(EQUIV_FINAL_DIR)_selftest/damaged.v
+	$(call run-equiv-final,$(EQUIV_FINAL_DIR)_selftest/damaged.v,$(EQUIV_FINAL_DIR)_selftest/run)
+	cd $(EQUIV_FINAL_DIR)_selftest/run && $(EQCHECK) --config job.yaml > run.txt 2>&1; status=$$?; \
+	    grep -h "Verdict" run.txt; test $$status -eq 1 || { echo "the damaged netlist ended with exit $$status, not 1"; exit 1; }
