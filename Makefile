@@ -47,9 +47,13 @@ model-check:
 # continuous integration: sources, bench with mutants and coverage, the flow at full size and its checks
 CI_JOBS ?= 8
 
-.PHONY: ci ci-bench
+.PHONY: ci ci-bench ci-equiv
 
 ci-bench:
 	signoff run signoff/csie.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
-ci: model-check lint ci-bench synth place check early-place ci-flow own-checks-ci
+# the routed netlist's proof is an open item while signoff/pending lists it, and still runs and prints
+ci-equiv:
+	$(MAKE) equiv-final || { grep -q "^equiv-final " signoff/pending && echo "FAIL equiv-final, listed in signoff/pending"; }
+
+ci: model-check lint ci-bench synth equiv place check early-place ci-flow own-checks-ci ci-equiv
