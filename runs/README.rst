@@ -17,6 +17,7 @@ record                   subject
 06_clock_tree_and_route  runs 06 to 09, clock trees, routing, ECO and the first layout stream
 10_subband_unturned      run 10, subband SRAMs upright with their pins towards the centre, router markers cleared
 11_routed_twelve_lanes   twelve lanes from placement to the stream without a router marker
+12_signoff               run 12, first whole sign-off of the routed layout, SIGNOFF OPEN
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from

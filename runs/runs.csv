@@ -25,3 +25,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 11_routed_twelve_lanes,78711,global route,10.4,0.0,4.1,0,not run,67.3,
 11_routed_twelve_lanes,78711,detailed route,11.9,0.0,4.5,,0,67.3,
 11_routed_twelve_lanes,78711,final,11.9,0.0,4.5,,0,67.3,
+12_signoff,78695,sign-off,15.1,0.0,3.4,0,0,67.7,14639.7
