@@ -67,10 +67,12 @@ register-fanout-mutant:
 	grep "^mutant\|register fanout\|cannot run" $(CHECK_OUT)/fanout_mutant.log
 	grep -q "^FAIL register fanout" $(CHECK_OUT)/fanout_mutant.log
 
-# the lane stage balance needs the sign-off run's parasitics, so it runs with make signoff only
+# the lane stage balance needs the sign-off run's parasitics, so it runs with make signoff only; the scan shift
+# simulation takes the placed netlist, because it does not yet trace chains through the routed hold buffers
 .PHONY: own-checks-ci
 own-checks-ci:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck slvt-share register-fanout"
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck slvt-share register-fanout" \
+	    SCAN_NETLIST=$(CHECK_PNR)/3_place.v
 
 # static drop at the sign-off run's workload power, standing in while the sign-off drop check is refused
 IR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(SIGNOFF_OUT)/layout/final.def \
