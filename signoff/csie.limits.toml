@@ -15,7 +15,6 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw.fakeregfile_64x64 = 1.5
-macro_mw.fakeregfile_128x64 = 1.5
 macro_mw.fakeram_256x128 = 4.0
 
 # core clock
@@ -66,3 +65,8 @@ load_ff = 3.0
 figure = "lane_cycles"
 value = "bench_occasion_cycles * bench_lanes"
 max = 584000
+
+# outline frozen with the rtl: 239.868 x 149.850 um, 1.6:1, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 35945
