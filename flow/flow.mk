@@ -158,11 +158,16 @@ ci-flow:
 	python3 scripts/flow_gate.py $(PNR)/reports/5_eco_summary.txt
 	python3 scripts/flow_gate.py --selftest-bad x > $(PNR)/logs/flow_gate_selftest.log; test $$? -eq 1
 
-# from a clean checkout to the layout, then sign-off and the project's own checks, failing if any fails
+# from a clean checkout to the layout and its views, then sign-off and the project's own checks, failing if any
+# fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
+
 signoff:
 	$(MAKE) synth
 	$(MAKE) gds
+	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/csie.toml --out $(BUILD)/signoff/csie || status=1; \
+	signoff run signoff/csie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/csie || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status

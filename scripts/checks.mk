@@ -19,12 +19,12 @@ BALANCE_ENV = NETLIST=$(BALANCE_NETLIST) SPEF=$(BALANCE_SPEF) SDC=$(SDC_FUNC) PL
 
 FANOUT_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
-OWN_CHECKS = scan-shift xcheck reset-pins slvt-share stage-balance register-fanout ir-drop
+OWN_CHECKS = scan-shift xcheck reset-pins slvt-share stage-balance register-fanout layout-rules
 OWN_SELFTESTS = scan-shift-selftest xcheck-fault reset-pins-selftest slvt-share-selftest stage-balance-selftest \
-                register-fanout-mutant ir-drop-selftest
+                register-fanout-mutant layout-rules-mutants
 
 .PHONY: own-checks own-checks-selftest slvt-share slvt-share-selftest stage-balance stage-balance-selftest \
-        register-fanout register-fanout-mutant reset-pins reset-pins-selftest
+        register-fanout register-fanout-mutant reset-pins reset-pins-selftest layout-rules layout-rules-mutants
 
 # every check runs, and the target fails if any of them failed
 own-checks own-checks-selftest:
@@ -76,13 +76,32 @@ register-fanout-mutant:
 	grep "^mutant\|register fanout\|cannot run" $(CHECK_OUT)/fanout_mutant.log
 	grep -q "^FAIL register fanout" $(CHECK_OUT)/fanout_mutant.log
 
-# the lane stage balance and the drop stand-in need the sign-off run's parasitics and power, so they run with
-# make signoff only
+# the whole floorplan check on the routed layout: outline, keep-outs, pin sides and order, macro orientation,
+# routing layers, scan chains and register fanout
+layout-rules:
+	mkdir -p $(CHECK_OUT)
+	$(FANOUT_CHECK) $(LAYOUT_DEF) > $(CHECK_OUT)/layout_rules.log 2>&1; status=$$?; \
+	    cat $(CHECK_OUT)/layout_rules.log; exit $$status
+
+# each of these spoiled copies of the routed layout must fail the check
+LAYOUT_MUTANTS = pin orient turn layer keepout
+
+layout-rules-mutants:
+	mkdir -p $(CHECK_OUT)
+	for mutant in $(LAYOUT_MUTANTS); do \
+	    if $(FANOUT_CHECK) --mutate $$mutant $(LAYOUT_DEF) > $(CHECK_OUT)/layout_rules_$$mutant.log 2>&1; then \
+	        echo "mutant $$mutant passed the check"; exit 1; \
+	    fi; \
+	    grep "^mutant\|^FAIL" $(CHECK_OUT)/layout_rules_$$mutant.log; \
+	done
+
+# the lane stage balance needs the sign-off run's parasitics, so it runs with make signoff only
 .PHONY: own-checks-ci
 own-checks-ci:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck reset-pins slvt-share register-fanout"
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck reset-pins slvt-share register-fanout layout-rules"
 
-# static drop at the sign-off run's workload power, standing in while the sign-off drop check is refused
+# the project's own static drop estimate at the sign-off run's workload power, kept to compare with the sign-off
+# drop figure and no longer part of the own checks
 IR_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(SIGNOFF_OUT)/layout/final.def \
          POWER_FILE=$(SIGNOFF_OUT)/power/instances.tsv OUT_DIR=$(CHECK_OUT)/ir
 .PHONY: ir-drop ir-drop-selftest
