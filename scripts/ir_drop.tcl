@@ -69,7 +69,9 @@ foreach net {VDD VSS} {
   }
 }
 
-# per-instance power of the workload run, the SRAMs at the specification's figures
+# per-instance power of the workload run, the SRAMs at the specification's figures; with MACRO_LIBERTY=1 the
+# SRAMs' own Liberty power of the run is added to those figures, as the sign-off power figure counts it
+set add_macro_liberty [expr {[info exists ::env(MACRO_LIBERTY)] && $::env(MACRO_LIBERTY)}]
 set macro_mw [dict create fakeregfile_64x64 1.5 fakeregfile_128x64 1.5 fakeram_256x128 4.0]
 set total 0.0
 set count 0
@@ -86,7 +88,7 @@ while {[gets $stream line] >= 0} {
   }
   incr rows
   if {[dict exists $macro_mw $cell]} {
-    set watts [expr {[dict get $macro_mw $cell] * 1e-3}]
+    set watts [expr {[dict get $macro_mw $cell] * 1e-3 + ($add_macro_liberty ? $watts : 0.0)}]
   }
   set watts [expr {$watts * $scale}]
   if {$watts <= 0.0} {
