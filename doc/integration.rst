@@ -1,12 +1,14 @@
 Porphyry-CSIE integration
 =========================
 
-``csie`` is delivered as one flat hard macro in the ASAP7 PDK. The chip
-provides two related clocks, two resets, the element and report streams on
-the north edge, the AXI4-Lite bus, the interrupt and the scan ports on the
-south edge, and the supply at the M9 straps. The function and the register
-map are in the specification (Porphyry-CSIE specification) and the interface
-document (Porphyry-CSIE interface).
+``csie`` is delivered as one flat hard macro in the ASAP7 PDK, 239.868 x
+149.850 um. The chip carries two instances, one for each carrier group, each
+with its receiver partition abutting its north edge. The chip provides two
+related clocks, two resets, the element and report streams on the north edge,
+the AXI4-Lite bus, the interrupt and the scan ports on the south edge, and the
+supply at the M9 straps. The function and the register map are in the
+specification (Porphyry-CSIE specification) and the interface document
+(Porphyry-CSIE interface).
 
 Clocks
 ------
@@ -24,14 +26,28 @@ axi_clk   10 ns      shift       scan clock
 Paths between clk and axi_clk are timed as synchronous single-cycle paths,
 and the block has no synchronizer on them. The configuration registers are
 read directly by the clk domain, and status and covariance reads return
-through a toggle pair that is also timed single-cycle. The chip must
-therefore deliver both clocks from one source with their rising edges
-aligned at the block pins. The block's constraints carry a clock uncertainty
-of 22 ps for setup and 8 ps for hold on both clocks, and any skew between
-the two clock pins is taken from that margin.
+through a toggle pair that is also timed single-cycle. The block's
+constraints create both clocks at their pins with no source latency and with
+the first rising edge of each at time 0, so the block was timed with the
+rising edges of clk and axi_clk coincident at the two pins, 0 ps apart. The
+chip must therefore deliver both clocks from one source with their rising
+edges aligned at the block pins. The only allowance for skew and jitter is
+the clock uncertainty of the constraints, 22 ps for setup and 8 ps for hold
+on both clocks.
 
-In shift mode scan_en is 1, both clocks run at 10 ns and every clock gate is
-held open. In func mode scan_en must be 0.
+Each clock has its own tree inside the block. The port budgets (Port timing)
+count from the mean clock arrival at the block's registers, not from the
+clock pins, so the chip's tree must clock the neighbouring registers at the
+time the block's tree clocks its own. The timing models give the insertion
+of each tree as its clock tree path, against the transition at the pin. For
+a rising edge at 0 ps input transition the models of run 14 give:
+
+========  =================  =================
+clock     SS                 FF
+========  =================  =================
+clk       226.5 to 281.3 ps  144.4 to 178.8 ps
+axi_clk   240.3 to 253.8 ps  149.6 to 157.6 ps
+========  =================  =================
 
 Resets
 ------
@@ -52,6 +68,15 @@ axi_rst_n   8 axi_clk cycles, clocks     s_axi_awready, s_axi_wready, s_axi_bval
             running                      s_axi_arready, s_axi_rvalid, irq
 ==========  ===========================  ==========================================
 
+A chip reset holds both pins low with both clocks running for at least the
+lengths above and then releases them, in either order. The first AXI
+transfer after axi_rst_n completes on the fourth rising edge of axi_clk
+after the release or later. After rst_n the block is idle and not armed, so
+element beats are accepted only after a CTRL write with enable and arm set.
+An access on either interface may start in the first cycle after its reset
+ends, and the effect of each reset alone is given in the specification
+(Clocks and resets).
+
 The handshake outputs are ANDed with the synchronized reset, so they fall on
 a clock edge and meet the neighbours' setup and hold like any other output.
 The only load of each reset pin is the D input of its synchronizer's first
@@ -59,9 +84,39 @@ flop. The wire from the pin is bounded by one period of its clock in the
 constraints, and hold from the pin is not timed because the pin is
 asynchronous to both clocks.
 
-The two resets may be asserted and released in any order. The effect of each
-one alone is given in the specification (Clocks and resets). An access on
-either interface may start in the first cycle after its reset ends.
+Placement
+---------
+
+Each instance is placed at R0 (DEF N), and the receiver partition of its
+carrier group abuts its north edge with no gap. The receiver partition's
+south-edge pins meet the block's north pins on the same layer and at the same
+x, in the order given under Pins. The other orientations are not used.
+
+==================  ==============  ==========================================
+orientation         stream pins     stream order
+==================  ==============  ==========================================
+R0 (N)              north edge      west to east as listed under Pins
+MY (FN)             north edge      reversed, rpt_ready at the west end
+MX (FS), R180 (S)   south edge      away from the receiver partition
+R90, R270, MXR90,   east or west    turned, not usable
+MYR90               edge
+==================  ==============  ==========================================
+
+MY would suit only a receiver partition that is mirrored as well, and it
+cannot keep both pin layers on the kit's tracks. The M5 pins lie on the M5
+tracks (offset 0.012 um, pitch 0.048 um) and the M7 pins on the M7 tracks
+(offset 0.016 um, pitch 0.064 um) counted from the block's origin. Mirrored,
+one of the two layers falls off its tracks at every x. The abstract therefore
+declares no symmetry.
+
+At R0 every pin stays on the chip's tracks when the chip lays the kit's
+tracks from its own origin and the block's origin lies on a multiple of
+0.192 um in x, the least common multiple of the two pitches.
+
+A placement halo of 2.16 um (eight rows) keeps the chip's standard cells off
+the west, east and south edges. It equals the block's own margin between its
+die edge and its rows, and it leaves the chip's router room at the 154 south
+pins. The north edge has no halo because the receiver partition abuts it.
 
 Pins
 ----
@@ -69,8 +124,9 @@ Pins
 Signal pins lie on the north and south edges only, alternating between M5
 and M7 and spread evenly along the edge with 3.0 um left free at each end.
 The east and west edges have no signal pins. Bus bits are placed from bit 0
-upwards, and the lists below run from west to east. The exact pin shapes
-are in the LEF view.
+upwards, and the lists below run from west to east. The pin file
+(csie_pins.csv) gives every pin with its direction, edge, layer, centre and
+size, the north pins first in this order.
 
 =====  ==================================================================  ====
 edge   ports, west to east                                                 bits
@@ -86,7 +142,13 @@ south  s_axi_awaddr, s_axi_awprot, s_axi_awvalid, s_axi_awready,           154
 =====  ==================================================================  ====
 
 Signals are routed on M2 to M7 inside the block. M8 and M9 carry only the
-supply grid.
+supply grid. The abstract obstructs M1 to M7 over the whole outline except a
+window at each signal pin, so no chip wire may cross the block below M8. The
+window reaches two track pitches beyond the pin on each inner side (0.096 um
+on M5, 0.128 um on M7), because the kit's spacing to wide metal on both
+layers is 0.072 um. Each pin is reached straight from outside its edge on its
+own layer. Above M7 the abstract obstructs the M8 straps and gives the M9
+straps as the VDD and VSS pins.
 
 Port timing
 -----------
@@ -117,11 +179,14 @@ help from the chip's wiring.
 Scan
 ----
 
-Every register except the four synchronizer flops is a scan flop with an
-inverting output, so each chain inverts the data once per flop. Chain 0
-holds the axi_clk registers and chains 1 to 15 share the clk registers
-evenly. No chain mixes clocks. The chain lengths are given by the sign-off
-record.
+Scan shift runs at 100 MHz in shift mode, with both clocks at 10 ns and
+scan_en at 1. In operation scan_en must be 0. The block has 16 chains, each
+from scan_in[n] to scan_out[n]. Chain 0 holds the axi_clk registers and is
+shifted by axi_clk, and chains 1 to 15 share the clk registers evenly, so no
+chain mixes clocks. Every register except the four synchronizer flops is a
+scan flop with an inverting output, so each chain inverts the data once per
+flop. Every clock gate is held open while scan_en is 1. The chain lengths are
+given by the sign-off record.
 
 Supply
 ------
@@ -137,11 +202,15 @@ M9     vertical    1.6 um  1.0 um   21.6 um  4.0 um
 M8     horizontal  1.6 um  1.0 um   21.6 um  4.0 um
 =====  ==========  ======  =======  =======  =======
 
+In the views of run 14 the 11 VSS straps are centred 6.16 um + k x 21.6 um
+and the 11 VDD straps 8.76 um + k x 21.6 um from the west edge (k = 0 to 10).
+Each runs from y = 2.151 um to 147.699 um.
+
 The block's share of the static IR drop is 2.5 % of the supply, which is
 the limit in the block's sign-off. The chip grid must keep its own drop to
 the straps within the rest of the chip's budget. The IR-drop analysis
 assumes the SRAM powers below, for the delivered configuration with 12
-lanes. The figure that the layout reaches is given by the sign-off record.
+lanes.
 
 =================  =====  ==============
 macro              count  assumed power
@@ -150,32 +219,130 @@ fakeregfile_64x64  12     1.5 mW each
 fakeram_256x128    4      4.0 mW each
 =================  =====  ==============
 
+In the sign-off of run 14 the workload drew 160.8 mW at TT, of which
+138.3 mW are the SRAMs: the figures above plus each SRAM model's own
+Liberty power, which the sign-off power figure counts as well. The static
+drop at that power, fed at the M9 straps, was 2.13 % on VDD and 2.29 % on
+VSS, both worst at lane SRAMs (g_lane[9] and g_lane[3]).
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views below into ``build/handoff``.
+``make handoff`` writes the views below into ``build/handoff`` from the
+routed database, its extracted parasitics and the constraints. The abstract, both
+timing models and the pin file are also committed in ``views/``, each
+opening with a line that names its generator. The sign-off configuration
+lists them as rebuilt views, so the committed copies must equal the built
+ones. Two runs of ``make handoff`` on the layout of run 14 gave byte-identical
+files, in about 22 s each.
 
-================  ============================================================
-file              contents
-================  ============================================================
-csie.gds          the full layout; the SRAM abstracts have no layout of their
-                  own, so the chip's SRAM layouts must be merged in
-csie.lef          abstract of the block with its pins and obstructions
-csie_ss.lib,      timing model of the routed block at the SS and the FF corner
-csie_ff.lib       of the kit, each written in a session of its own
-csie.v            flat Verilog netlist after scan stitching and routing
-csie.spef         parasitics extracted from the routed layout
-csie_func.sdc     the func mode's constraints with every value resolved;
-                  the sources of both modes are constraints/func.sdc and
-                  constraints/shift.sdc
-csie_pins.csv     every pin shape with its layer and centre
-================  ============================================================
+==============  ===================================================  ==================
+file            contents                                             make target
+==============  ===================================================  ==================
+csie.gds        the full layout with the kit's cell layouts merged.  ``gds``, copied by
+                The SRAM abstracts have no layout of their own, so   ``handoff``
+                the chip's SRAM layouts must be merged in.
+csie.lef        abstract with pins and obstructions                  ``handoff``,
+                                                                     in ``views/``
+csie_ss.lib     timing model at SS (0.63 V, 100 C)                   ``handoff``,
+                                                                     in ``views/``
+csie_ff.lib     timing model at FF (0.77 V, 0 C)                     ``handoff``,
+                                                                     in ``views/``
+csie.v          flat Verilog netlist after scan stitching and        ``handoff``
+                routing, without fillers and taps
+csie.spef       parasitics extracted from the routed layout, for     ``finish``, copied by
+                SS and FF alike                                      ``handoff``
+csie_func.sdc,  each mode's constraints with every value resolved,   ``handoff``
+csie_shift.sdc  port delays against the register nearest the mean
+                clock arrival at SS and FF
+csie_pins.csv   every pin with direction, edge, layer, centre and    ``handoff``,
+                size                                                 in ``views/``
+==============  ===================================================  ==================
 
-The timing models are written from the func constraints without the driving
-cell on the inputs, so that no boundary buffer is counted into the arcs.
+The kit has one set of extraction rules with a single RC corner, so no
+fast-corner SPEF can be extracted, and csie.spef serves both corners.
 
-The die size, the cell and macro counts, the timing slack at each corner and
-the IR drop of the delivered views are given by the sign-off record.
+Each timing model is written in a session of its own, from the func
+constraints without the driving cell on the inputs, so that no boundary
+buffer is counted into the arcs. The models carry the block's derates (5 %
+early and late, 10 % on the SRAMs) but not its clock uncertainty, which the
+chip applies with its own. The sources of both modes' constraints are
+constraints/func.sdc and constraints/shift.sdc. The cell and macro counts,
+the timing slack at each corner and the IR drop of the delivered layout are
+given by the sign-off record.
+
+Reading of the views
+--------------------
+
+The views of run 14 were read as a chip would take them, one corner a
+session, in OpenROAD and in OpenSTA::
+
+    for corner in ss ff; do
+        VIEWS_CORNER=$corner openroad -exit scripts/read_views.tcl
+        VIEWS_CORNER=$corner sta -exit scripts/read_views.tcl
+    done
+    VIEWS_ROUTE=1 openroad -exit scripts/read_views.tcl
+
+The script reads the timing model of the corner and times a top of one csie
+instance with the port budgets, the constraints' clock uncertainty,
+BUFx2_ASAP7_75t_R on every input and 3 fF on every output. The clocks are
+ideal at the top, so the model's clock insertion counts as balanced against
+the chip's registers, which is the reference of the port budgets. OpenROAD
+also reads the abstract and the pin file and links the top to the abstract.
+Both tools gave the same figures. The reading is not part of any make target.
+
+Each model has 352 pins and 678 timing arcs: 213 setup and 211 hold checks,
+246 clock-to-output arcs (an early and a late one for each of 123 outputs),
+and for each clock a minimum period, a minimum pulse width and the two
+clock tree paths. The inputs without a check are scan_en, which the func
+constraints hold at 0, and the inputs that the block never reads
+(s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_awprot, s_axi_arprot and
+s_axi_wdata[31]). s_axi_bresp[0] and s_axi_rresp[0] are constant and have no
+arc. rst_n and axi_rst_n have a setup check only, which is the one-period
+bound on their wire. The clock pins load 2.64 fF (clk) and 3.18 fF (axi_clk)
+at SS, and 3.10 fF and 3.63 fF at FF.
+
+The worst port of each group is given below, with the slack against the
+budget (setup and output delay) or against 0 ps outside (hold and minimum
+output delay). Setup and hold are counted before the clock edge, output
+delays after it. The stream groups include scan_in[15:1] and scan_out[15:1].
+
+=========================  ======  =====================================  =====================================
+ports                      budget  SS                                     FF
+=========================  ======  =====================================  =====================================
+stream inputs, setup       300 ps  351.6 ps (elem_valid), +85.0 ps        210.4 ps (elem_valid), +228.3 ps
+stream inputs, hold        0 ps    -82.7 ps (scan_in[3]), +95.8 ps        -40.3 ps (elem_data[4]), +43.0 ps
+stream outputs, delay      300 ps  269.5 ps (elem_ready), +149.2 ps       131.8 ps (elem_ready), +286.9 ps
+stream outputs, min delay  0 ps    128.4 ps (rpt_data[34]), +120.4 ps     69.6 ps (rpt_data[34]), +61.6 ps
+AXI inputs, setup          740 ps  402.8 ps (s_axi_awvalid), +332.6 ps    212.6 ps (s_axi_awvalid), +526.2 ps
+AXI inputs, hold           0 ps    -67.7 ps (s_axi_araddr[11]), +69.7 ps  -22.7 ps (s_axi_araddr[11]), +23.8 ps
+AXI outputs, delay         740 ps  309.1 ps (s_axi_awready), +410.3 ps    155.4 ps (s_axi_awready), +564.0 ps
+AXI outputs, min delay     0 ps    107.7 ps (s_axi_rdata[28]), +99.7 ps   54.8 ps (s_axi_rdata[28]), +46.8 ps
+scan_in[0], setup          300 ps  164.6 ps, +1013.8 ps                   92.7 ps, +1087.2 ps
+scan_in[0], hold           0 ps    -76.2 ps, +78.4 ps                     -28.4 ps, +29.5 ps
+scan_out[0], delay         300 ps  288.4 ps, +871.0 ps                    135.5 ps, +1023.9 ps
+scan_out[0], min delay     0 ps    277.9 ps, +269.9 ps                    134.2 ps, +126.2 ps
+=========================  ======  =====================================  =====================================
+
+Every port meets its budget at both corners. The FF model carries the fast
+delays: its worst stream output delay (131.8 ps) is about half that of the SS
+model (269.5 ps).
+
+The abstract read back as 239.868 x 149.850 um with 354 pins: 352 signal
+pins, 176 on M5 and 176 on M7, all on the north and south edges, and VDD and
+VSS with 11 M9 straps each. M1 to M4 and M6 are obstructed over 100 % of the
+outline, M5 over 99.981 % and M7 over 99.972 %, the rest being the windows
+of the 176 pins on each. No obstruction overlaps another or a pin, and the
+nearest obstruction lies 0.096 um from each M5 pin and 0.128 um from each M7
+pin. M8 carries the 14 straps as obstructions. Every pin of the abstract is
+in the pin file with the same layer and centre, and the 198 north pins of
+the pin file run west to east in the receiver partition's order.
+
+With VIEWS_ROUTE=1, OpenROAD places the instance at R0 in a die of 280.32 x
+190.08 um with its origin at (19.2, 20.16) um, places 352 chip pins on the
+die edges and routes each to its block pin on M2 to M7. All 352 nets were
+routed with no router violation. An earlier abstract with windows of one
+pitch stopped the router before routing, with no access point at axi_clk.
 
 Chip-level simulation
 ---------------------

@@ -134,17 +134,18 @@ picture-routed: $(PNR)/final.odb flow/picture_routed.tcl
 	    openroad -exit flow/picture_routed.tcl > $(PNR)/logs/picture_routed.log 2>&1
 	convert $(PNR)/csie_routed_full.png -resize 900x -colors 64 runs/csie_routed.png
 
-# hand-off views of the routed block: LEF, Liberty at SS and FF, netlist, SPEF, SDC, pins and GDS
+# hand-off views of the routed block: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pins and GDS
 HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := ss ff func shift
 .PHONY: handoff
 
 handoff: $(PNR)/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(PNR)/logs
 	grep -v "^set_driving_cell" $(SDC_FUNC) > $(HANDOFF)/csie_views.sdc
-	for corner in ss ff; do \
-	    HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) $(PNR_ENV) $(PNR_RUN) flow/handoff.tcl \
-	        > $(PNR)/logs/7_handoff_$$corner.log 2>&1 || { tail -n 30 $(PNR)/logs/7_handoff_$$corner.log; exit 1; }; \
+	for view in $(HANDOFF_VIEWS); do \
+	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF) $(PNR_ENV) $(PNR_RUN) flow/handoff.tcl \
+	        > $(PNR)/logs/7_handoff_$$view.log 2>&1 || { tail -n 30 $(PNR)/logs/7_handoff_$$view.log; exit 1; }; \
 	done
 	rm $(HANDOFF)/csie_views.sdc
 	cp $(PNR)/final.gds $(HANDOFF)/csie.gds

@@ -47,3 +47,20 @@ reason = "responses are OKAY or SLVERR only, so bit 0 of each response is always
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[31]"]
 reason = "address bits 1:0 and the protection bits are ignored by the interface document, and bit 31 of every register reads 0 and is never stored"
+
+# hand-off views, written by make handoff
+[[rebuilt]]
+committed = "views/csie.lef"
+built = "build/handoff/csie.lef"
+
+[[rebuilt]]
+committed = "views/csie_ss.lib"
+built = "build/handoff/csie_ss.lib"
+
+[[rebuilt]]
+committed = "views/csie_ff.lib"
+built = "build/handoff/csie_ff.lib"
+
+[[rebuilt]]
+committed = "views/csie_pins.csv"
+built = "build/handoff/csie_pins.csv"
