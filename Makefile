@@ -47,7 +47,7 @@ model-check:
 # continuous integration: sources, bench with mutants and coverage, the flow at full size and its checks
 CI_JOBS ?= 8
 
-.PHONY: ci ci-bench ci-equiv
+.PHONY: ci ci-bench ci-equiv ci-mutant-proof
 
 ci-bench:
 	signoff run signoff/csie.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
@@ -57,4 +57,8 @@ ci-equiv:
 	$(MAKE) equiv-final
 	$(MAKE) equiv-final-clones-selftest
 
-ci: model-check lint ci-bench synth equiv place check early-place ci-flow own-checks-ci ci-equiv
+# the surviving mutant's proof, and its failure on an observable mutant
+ci-mutant-proof:
+	$(MAKE) -f tests/mutant_proof/proof.mk BUILD=$(BUILD) mutant-proof mutant-proof-selftest
+
+ci: model-check lint ci-bench ci-mutant-proof synth equiv place check early-place ci-flow own-checks-ci ci-equiv
