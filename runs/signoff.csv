@@ -10,6 +10,7 @@ csie,hold_slack_ns,0.003441
 csie,lane_cycles,574704
 csie,max_delays_ns,2.2221
 csie,period_ns,0.7407
+csie,power_mw,160.806
 csie,setup_slack_ns,0.007046
 csie,synth_cells,79840
 csie,timed_endpoints,69810
