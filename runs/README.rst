@@ -19,6 +19,7 @@ record                   subject
 11_routed_twelve_lanes   twelve lanes from placement to the stream without a router marker
 12_signoff               run 12, first whole sign-off of the routed layout, SIGNOFF OPEN
 13_reset_and_arm         run 13, reset asserted on a clock edge, CTRL.arm, routed proof, SIGNOFF OPEN
+14_power_and_drop        run 14, power and static drop judged by the sign-off, compared with the own estimate
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from
