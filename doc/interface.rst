@@ -11,8 +11,8 @@ Ports
 ==================  ===  =====  ========  ===============================================
 port                dir  width  clock     description
 ==================  ===  =====  ========  ===============================================
-clk                 in   1               core clock, 740.7 ps
-axi_clk             in   1               AXI clock, clk divided by two, rising edges
+clk                 in   1                core clock, 740.7 ps
+axi_clk             in   1                AXI clock, clk divided by two, rising edges
                                           aligned
 rst_n               in   1      async     clk domain reset, active low
 axi_rst_n           in   1      async     axi_clk domain reset, active low
@@ -45,9 +45,9 @@ s_axi_rresp         out  2      axi_clk   0 OKAY, 2 SLVERR
 s_axi_rvalid        out  1      axi_clk
 s_axi_rready        in   1      axi_clk
 irq                 out  1      axi_clk   IRQ_STATUS.done and CTRL.irq_enable
-scan_en             in   1               scan shift enable, 0 in operation
-scan_in             in   16              scan chain inputs
-scan_out            out  16              scan chain outputs, 0 in the RTL
+scan_en             in   1                scan shift enable, 0 in operation
+scan_in             in   16               scan chain inputs
+scan_out            out  16               scan chain outputs, 0 in the RTL
 ==================  ===  =====  ========  ===============================================
 
 Both streams follow the valid/ready rule: a beat or word moves on a rising
@@ -100,6 +100,18 @@ when CTRL.enable is 1, the block is armed and the generators are positioned
 from the copy. cfg_error is 1 while the written configuration is out of
 range. len_error is described in the specification (Exceptional cases).
 
+CTRL.enable lets an armed occasion start. In idle, a CTRL write that clears
+enable lowers elem_ready on the third clk edge after the axi_clk edge that
+accepts its address and data, one clk cycle before the write response is
+offered. A write that sets it raises elem_ready with the same timing when the
+block is armed and the generators are positioned. Clearing enable in idle
+keeps the arm and the armed copy, so setting it again starts the same occasion
+without a new arm. A beat accepted before elem_ready falls starts the
+occasion. From its first accepted beat on, an occasion does not depend on
+CTRL.enable: it takes every beat, sends its report and sets IRQ_STATUS.done
+when enable is cleared, or cleared and set again, before it ends. The next
+occasion needs a new arm in every case.
+
 A typical occasion is programmed as follows: write the configuration
 registers, write CTRL with enable and arm set, and wait for
 IRQ_STATUS.done before the next arm.
@@ -119,8 +131,7 @@ read of STATUS, OCC_COUNT or COV                    crosses to the clk domain an
                                                     follows a few cycles later
 COV read in accumulate or beam                      SLVERR, data 0
 COV read in idle, delay or report                   the entry's current value
-configuration write during an occasion, or after   stored at once, used from the next arm
-the arm
+configuration write after an arm or in an occasion  stored at once, used from the next arm
 element beat offered before the arm                 not accepted; elem_ready is 0 until the arm is
                                                     taken and the generators are positioned
 arm taken                                           STATUS.armed reads 1 by the time the write

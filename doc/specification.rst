@@ -231,7 +231,7 @@ reference r_a is the coefficient with the highest pk (ties to the lower k).
 
 - Amplitude: 7 if pk = 0, else the smallest t in 0..6 with pk 2^(t+1) > p_ref,
   else 7. The reference itself gets 0.
-- Phase: z = c conj(c_ref), x = z_I, y = z_Q, ax = |x|, ay = |y|. If x = y = 0
+- Phase: z = c conj(c_ref), x = z_I, y = z_Q, ax = abs(x), ay = abs(y). If x = y = 0
   the phase is 0. Otherwise the sector s (0..4) is, for ay <= ax: 0 if
   256 ay < 51 ax, else 1 if 256 ay < 171 ax, else 2; and for ay > ax: 4 if
   256 ax < 51 ay, else 3 if 256 ax < 171 ay, else 2. The phase is s for
@@ -327,8 +327,8 @@ a clock edge only.
 =========  ============================  ===================================================
 reset      minimum length                effect of this reset alone
 =========  ============================  ===================================================
-rst_n      16 clk cycles, clocks running the occasion is abandoned and the block is idle and
-                                         not armed; no report word is sent;
+rst_n      16 clk cycles, clocks         the occasion is abandoned and the block is idle and
+           running                       not armed; no report word is sent;
                                          the covariance and subband contents are undefined
                                          until the next occasion's report; STATUS,
                                          OCC_COUNT and len_error are cleared; a pending AXI

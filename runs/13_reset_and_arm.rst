@@ -1,5 +1,5 @@
 Run 13: reset assertion, arm and the routed proof
-================================================
+=================================================
 
 A second reading of the plan found three cases (DR-15 to DR-17 of the design
 review). Two of them needed RTL changes, and this run takes the changed RTL

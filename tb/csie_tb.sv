@@ -135,6 +135,10 @@ module csie_tb;
   longint arm_deadline;
   longint axi_b_cycle;
 
+  // elem_ready watch over a window with the block armed and disabled
+  bit ready_low_watch;
+  longint ready_low_stop;
+
   event drive_ev;
   event sample_ev;
   event axi_drive_ev;
@@ -369,6 +373,7 @@ module csie_tb;
   longint occ_last_beat;
   longint occ_first_rpt;
   bit occ_reported;
+  longint occ_reported_cycle;
   int occ_count_expected;
 
   logic [63:0] rpt_expect[$];
@@ -389,6 +394,12 @@ module csie_tb;
       rpt_final.push_back(w == case_words[slot] - 1);
     end
   endtask
+
+  // processes woken at one sample point may run in either order, so a mark that the monitor or the stream
+  // process sets there is taken by other processes only from the next time step on
+  function automatic bit occasion_reported();
+    return occ_reported && occ_reported_cycle < clk_cycle;
+  endfunction
 
   task automatic new_occasion();
     stream_abort = 1'b0;
@@ -463,6 +474,7 @@ module csie_tb;
   int rpt_ready_pct;
   bit rpt_hold;
   int rpt_words_seen;
+  longint rpt_pop_cycle;
   bit hold_rpt;
   logic [63:0] held_rpt_data;
   logic held_rpt_last;
@@ -512,7 +524,8 @@ module csie_tb;
       end
       if (elem_valid && elem_ready === 1'b1) begin
         if (elem_forbidden) fail("element beat accepted while the configuration is out of range or the block disabled");
-        if (pending_reports > 0) fail("element beat accepted before the previous report was sent");
+        // the stream process may already have counted this beat, the last of its occasion, as pending
+        if (pending_reports > 0 && occ_last_beat != clk_cycle) fail("element beat accepted before the previous report was sent");
       end
       if (rpt_valid === 1'b1) begin
         if (occ_first_rpt < 0) occ_first_rpt = clk_cycle;
@@ -529,9 +542,11 @@ module csie_tb;
             if (pending_reports > 0) pending_reports--;
             occ_count_expected++;
             occ_reported = 1'b1;
+            occ_reported_cycle = clk_cycle;
             unarmed_idle = 1'b1;
           end
           void'(rpt_expect.pop_front());
+          rpt_pop_cycle = clk_cycle;
           void'(rpt_label.pop_front());
           void'(rpt_final.pop_front());
         end
@@ -546,7 +561,7 @@ module csie_tb;
   task automatic wait_report_done(input string what);
     longint start;
     start = clk_cycle;
-    while (rpt_expect.size() != 0) begin
+    while (rpt_expect.size() != 0 || rpt_pop_cycle == clk_cycle) begin
       @(drive_ev);
       if (clk_cycle - start > 200000) begin
         fail({"report not complete: ", what});
@@ -556,7 +571,7 @@ module csie_tb;
   endtask
 
   task automatic wait_first_beat();
-    while (occ_first_beat < 0 && !stream_abort) @(drive_ev);
+    while ((occ_first_beat < 0 || occ_first_beat == clk_cycle) && !stream_abort) @(drive_ev);
   endtask
 
   // AXI master
@@ -1001,10 +1016,12 @@ module csie_tb;
     occ_last_beat = -1;
     occ_first_rpt = -1;
     occ_reported = 1'b0;
+    occ_reported_cycle = 0;
     occ_count_expected = 0;
     rpt_ready_pct = 100;
     rpt_hold = 1'b0;
     rpt_words_seen = 0;
+    rpt_pop_cycle = -1;
     hold_rpt = 1'b0;
     hold_b = 1'b0;
     hold_r = 1'b0;
@@ -1033,6 +1050,8 @@ module csie_tb;
     arm_watch = 1'b0;
     ready_seen = 1'b0;
     ready_seen_cycle = 0;
+    ready_low_watch = 1'b0;
+    ready_low_stop = -1;
     arm_deadline = 0;
     axi_b_cycle = 0;
   endtask
@@ -1168,7 +1187,7 @@ module csie_tb;
           arm_block(32'h1, 32'h0, 1'b0);
           check_armed(1'b0, "arm inside an occasion");
           if (n < 5) write_cfg(next);
-          while (!occ_reported) check_cov_during(slot, rand_range(0, 2 * COV_ENTRIES - 1));
+          while (!occasion_reported()) check_cov_during(slot, rand_range(0, 2 * COV_ENTRIES - 1));
         end
       join
       wait_report_done(case_name[slot]);
@@ -1209,6 +1228,42 @@ module csie_tb;
       waited++;
     end
     if (irq !== 1'b1) fail({what, ": irq not raised within 40 axi_clk cycles of the last report word"});
+  endtask
+
+  // elem_ready is judged at the falling edge, so a rise fails here before the monitor sees the transfer it allows
+  task automatic watch_ready_low(input string what);
+    longint start;
+    start = clk_cycle;
+    ready_low_watch = 1'b1;
+    do begin
+      @(drive_ev);
+      if (elem_ready !== 1'b0) begin
+        fail($sformatf("%s: elem_ready %b %0d clk cycles into the disabled window", what, elem_ready, clk_cycle - start));
+        break;
+      end
+    end while (ready_low_watch || ready_low_stop == clk_cycle);
+  endtask
+
+  task automatic stop_ready_watch();
+    ready_low_watch = 1'b0;
+    ready_low_stop = clk_cycle;
+  endtask
+
+  // elem_ready follows a CTRL.enable write on the third clk edge after the edge that accepted it
+  task automatic check_enable_edge(input logic after, input string what);
+    logic expected;
+    wait_write_accepted();
+    for (int edge_count = 0; edge_count <= 3; edge_count++) begin
+      @(drive_ev);
+      expected = edge_count == 3 ? after : !after;
+      if (elem_ready !== expected)
+        fail($sformatf("%s: elem_ready %b after clk edge %0d from the one that accepted the CTRL write, expected %b", what,
+                       elem_ready, edge_count, expected));
+    end
+  endtask
+
+  task automatic wait_ready_seen();
+    while (!(ready_seen && ready_seen_cycle < clk_cycle) && clk_cycle <= arm_deadline) @(drive_ev);
   endtask
 
   task automatic test_errors();
@@ -1258,12 +1313,18 @@ module csie_tb;
     note("arm while disabled, then another configuration and an arm while armed, then enable");
     load_case(1, "lastearly");
     elem_forbidden = 1'b1;
-    arm_block(32'h0, case_cfg[0][0], 1'b1);
-    check_status(0, 1'b0, 1'b0, 1'b1, "armed while disabled");
-    write_cfg(1);
-    arm_block(32'h0, case_cfg[1][0], 1'b0);
-    check_status(0, 1'b0, 1'b0, 1'b1, "arm while armed");
-    wait_cycles(100);
+    fork
+      watch_ready_low("armed with CTRL 0 and beat 0 of small0 on offer");
+      begin
+        arm_block(32'h0, case_cfg[0][0], 1'b1);
+        check_status(0, 1'b0, 1'b0, 1'b1, "armed while disabled");
+        write_cfg(1);
+        arm_block(32'h0, case_cfg[1][0], 1'b0);
+        check_status(0, 1'b0, 1'b0, 1'b1, "arm while armed");
+        wait_cycles(100);
+        stop_ready_watch();
+      end
+    join
     elem_forbidden = 1'b0;
 
     note("enabling takes the beat still on offer, with the configuration of the first arm");
@@ -1306,6 +1367,39 @@ module csie_tb;
     start_block(1);
     run_case(1, 1'b1);
 
+    note("CTRL.enable cleared after 40 beats of small3 and set again before its last beat");
+    load_case(0, "small3");
+    write_cfg(0);
+    arm_block(32'h3, case_cfg[0][0], 1'b1);
+    elem_gap_pct = 10;
+    rpt_ready_pct = 60;
+    new_occasion();
+    fork
+      stream_case(0);
+      begin
+        int cleared_beats;
+        longint cleared_cycle;
+        while (beats_accepted < 40) @(drive_ev);
+        write_reg(A_CTRL, 32'h2);
+        @(drive_ev);
+        cleared_beats = beats_accepted;
+        cleared_cycle = clk_cycle;
+        while (beats_accepted < cleared_beats + 32 && clk_cycle - cleared_cycle < 2000) @(drive_ev);
+        if (beats_accepted < cleared_beats + 32)
+          fail($sformatf("small3: %0d beats accepted in the 2000 clk cycles after CTRL.enable was cleared in the element stream",
+                         beats_accepted - cleared_beats));
+        write_reg(A_CTRL, 32'h3);
+        @(drive_ev);
+        if (occ_last_beat >= 0 && occ_last_beat <= axi_b_cycle) fail("CTRL.enable was set again only after the last beat of small3");
+        check_read(A_CTRL, 32'h3, 32'hFFFF_FFFF, "CTRL set again in the element stream");
+      end
+    join
+    wait_report_done("small3 with CTRL.enable cleared and set again");
+    wait_irq("small3 with CTRL.enable cleared and set again");
+    after_occasion(0, 1'b0, "small3 with CTRL.enable cleared and set again");
+    check_cov_sampled(0, "small3 with CTRL.enable cleared and set again");
+    cov_prev_slot = 0;
+
     note("CTRL.enable cleared in the element stream of small1, irq_enable kept");
     load_case(0, "small1");
     load_case(1, "small0");
@@ -1337,16 +1431,16 @@ module csie_tb;
     elem_valid = 1'b1;
     elem_data = elem_mem[MAX_BEATS];
     elem_last = last_mem[MAX_BEATS];
-    arm_block(32'h2, case_cfg[1][0], 1'b1);
-    check_status(0, 1'b0, 1'b0, 1'b1, "armed with CTRL.enable 0");
-    for (int n = 0; n < 200; n++) begin
-      @(sample_ev);
-      if (elem_ready !== 1'b0) begin
-        fail($sformatf("elem_ready %b, armed with CTRL.enable 0, %0d clk cycles after the STATUS read", elem_ready, n));
-        break;
+    fork
+      watch_ready_low("armed with CTRL.enable 0 and irq_enable 1, beat 0 of small0 on offer");
+      begin
+        arm_block(32'h2, case_cfg[1][0], 1'b1);
+        check_status(0, 1'b0, 1'b0, 1'b1, "armed with CTRL.enable 0");
+        wait_cycles(200);
+        check_armed(1'b1, "200 clk cycles armed with CTRL.enable 0");
+        stop_ready_watch();
       end
-    end
-    check_armed(1'b1, "200 clk cycles armed with CTRL.enable 0");
+    join
     elem_forbidden = 1'b0;
 
     note("CTRL.enable set: the armed small0 runs");
@@ -1381,6 +1475,81 @@ module csie_tb;
     wait_irq("small1 with CTRL.enable cleared in the report");
     after_occasion(0, 1'b0, "small1 with CTRL.enable cleared in the report");
     check_cov_sampled(0, "small1 with CTRL.enable cleared in the report");
+    cov_prev_slot = 0;
+
+    note("CTRL.enable cleared as beat 0 of small5 arrives, accepted on the last clk edge with elem_ready high");
+    load_case(0, "small5");
+    write_cfg(0);
+    arm_block(32'h3, case_cfg[0][0], 1'b1);
+    wait_ready_seen();
+    elem_gap_pct = 0;
+    begin
+      longint accepted_at;
+      fork
+        begin
+          write_reg(A_CTRL, 32'h2);
+          if (occ_first_beat != accepted_at + 3)
+            fail($sformatf("beat 0 of small5 accepted at sample point %0d (-1 for none), expected %0d, the third clk edge after the CTRL write",
+                           occ_first_beat, accepted_at + 3));
+          check_status(1, 1'b0, 1'b0, 1'b0, "beat 0 of small5 accepted as CTRL.enable was cleared");
+        end
+        begin
+          wait_write_accepted();
+          accepted_at = write_done_cycle;
+          // beat 0 is offered after the second clk edge from the one that accepted the write, so it meets the third
+          wait_cycles(2);
+          stream_case(0);
+        end
+      join
+    end
+    check_read(A_CTRL, 32'h2, 32'hFFFF_FFFF, "CTRL after small5 ran with enable cleared");
+    wait_report_done("small5 started as CTRL.enable was cleared");
+    wait_irq("small5 started as CTRL.enable was cleared");
+    after_occasion(0, 1'b0, "small5 started as CTRL.enable was cleared");
+    check_cov_sampled(0, "small5 started as CTRL.enable was cleared");
+    cov_prev_slot = 0;
+
+    note("CTRL.enable cleared in idle after an enabled arm of small4, before its first beat");
+    load_case(1, "small4");
+    write_cfg(1);
+    arm_block(32'h3, case_cfg[1][0], 1'b1);
+    wait_ready_seen();
+    read_status(status);
+    if (status[2:0] !== 3'd0 || status[3] !== 1'b1 || status[6] !== 1'b1)
+      fail($sformatf("STATUS %h before CTRL.enable is cleared: expected idle, ready 1 and armed 1", status));
+    elem_forbidden = 1'b1;
+    fork
+      write_reg(A_CTRL, 32'h2);
+      check_enable_edge(1'b0, "CTRL.enable cleared in idle");
+    join
+    fork
+      watch_ready_low("CTRL.enable cleared in idle after an enabled arm of small4");
+      begin
+        read_status(status);
+        if (status[2:0] !== 3'd0 || status[3] !== 1'b0 || status[6] !== 1'b1)
+          fail($sformatf("STATUS %h with CTRL.enable cleared in idle: expected idle, ready 0 and armed 1", status));
+        wait_cycles(100);
+        @(drive_ev);
+        elem_valid = 1'b1;
+        elem_data = elem_mem[MAX_BEATS];
+        elem_last = last_mem[MAX_BEATS];
+        wait_cycles(200);
+        check_armed(1'b1, "beat 0 of small4 offered with CTRL.enable cleared in idle");
+        stop_ready_watch();
+      end
+    join
+    elem_forbidden = 1'b0;
+
+    note("CTRL.enable set again: the armed small4 runs");
+    fork
+      stream_case(1);
+      write_reg(A_CTRL, 32'h3);
+      check_enable_edge(1'b1, "CTRL.enable set again in idle");
+    join
+    wait_report_done("small4 with CTRL.enable cleared in idle");
+    wait_irq("small4 with CTRL.enable cleared in idle");
+    after_occasion(1, 1'b0, "small4 with CTRL.enable cleared in idle");
+    check_cov_sampled(1, "small4 with CTRL.enable cleared in idle");
   endtask
 
   // back-to-back occasions with report back-pressure
@@ -1544,9 +1713,9 @@ module csie_tb;
         stream_case(0);
       end
       begin
-        while (!occ_reported) begin
+        while (!occasion_reported()) begin
           @(axi_sample_ev);
-          if (irq !== 1'b0 && !occ_reported) fail("irq high before the occasion ended");
+          if (irq !== 1'b0 && !occasion_reported()) fail("irq high before the occasion ended");
         end
       end
     join
@@ -1582,7 +1751,7 @@ module csie_tb;
     fork
       stream_case(1);
       begin
-        while (!occ_reported) begin
+        while (!occasion_reported()) begin
           @(axi_sample_ev);
           if (irq !== 1'b0) fail("irq high with irq_enable 0");
         end
