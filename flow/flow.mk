@@ -59,7 +59,7 @@ early-place: $(PNR)/3_place.odb
 picture: $(PNR)/3_place.odb flow/picture.tcl
 	DEF_FILE=$(PNR)/3_place.def IMAGE_FILE=$(PNR)/csie_placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(PNR)/logs/picture.log 2>&1
-	convert $(PNR)/csie_placed_full.png -resize 900x -colors 64 runs/csie_placed.png
+	convert $(PNR)/csie_placed_full.png -strip -resize 900x -colors 64 runs/csie_placed.png
 
 # stages behind placement, timed at the slow and fast corners with scan_en free
 FLOW_SDC := constraints/flow_pnr.sdc
@@ -132,7 +132,7 @@ $(PNR)/final.gds: $(PNR)/final.odb flow/gds.py
 picture-routed: $(PNR)/final.odb flow/picture_routed.tcl
 	DEF_FILE=$(PNR)/final.def IMAGE_FILE=$(PNR)/csie_routed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture_routed.tcl > $(PNR)/logs/picture_routed.log 2>&1
-	convert $(PNR)/csie_routed_full.png -resize 900x -colors 64 runs/csie_routed.png
+	convert $(PNR)/csie_routed_full.png -strip -resize 900x -colors 64 runs/csie_routed.png
 
 # hand-off views of the routed block: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pins and GDS
 HANDOFF := $(BUILD)/handoff

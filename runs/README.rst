@@ -3,8 +3,8 @@ Layout runs
 
 Each run that decided something about the floorplan or the placement has a record here. The table
 ``runs.csv`` holds the main figures of every run, and ``csie_placed.png`` is the placed layout of
-run 13, drawn from its DEF by ``make picture`` (``flow/picture.tcl``). Cell area is that of the standard cells without taps.
-``csie_routed.png`` is the final layout of run 13, written by ``make picture-routed`` (``flow/picture_routed.tcl``)
+run 14, drawn from its DEF by ``make picture`` (``flow/picture.tcl``). Cell area is that of the standard cells without taps.
+``csie_routed.png`` is the final layout of run 14, written by ``make picture-routed`` (``flow/picture_routed.tcl``)
 from its DEF.
 
 =======================  ======================================================================
