@@ -28,3 +28,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 12_signoff,78695,sign-off,15.1,0.0,3.4,0,0,67.7,14639.7
 13_reset_and_arm,79840,sign-off,7.0,0.0,3.4,0,0,68.1,14764.0
 14_power_and_drop,79840,sign-off,7.0,0.0,3.4,0,0,68.1,14764.0
+15_release,79840,sign-off,7.0,0.0,3.4,0,0,68.1,14764.0
