@@ -844,6 +844,9 @@ module csie_tb;
 
   // covariance
 
+  // a read whose address handshake is at clk edge A is refused when the first beat is accepted at A + 2 or earlier
+  localparam int COV_BLOCK_EDGES = 2;
+
   int cov_prev_slot;
   bit cov_prev_known;
 
@@ -882,39 +885,103 @@ module csie_tb;
     for (int n = 0; n < 16; n++) check_cov_entry(slot, rand_range(0, COV_ENTRIES - 1), what);
   endtask
 
-  // reads inside accumulate must fail, and reads before and after it must match
+  // reads inside accumulate must fail, and reads before and after it must match; takes the read that just ended
+  task automatic judge_cov_read(input int slot, input int k, input bit half, input logic [31:0] data, input logic [1:0] resp,
+                                input string what);
+    logic [63:0] entry;
+    logic [31:0] expected;
+    string name;
+    string source;
+    string when;
+    longint ar;
+    longint r;
+    bit refused;
+    bit in_report;
+    bit after_last;
+    bit must_refuse;
+    bit known;
+    ar = axi_ar_cycle;
+    r = axi_r_cycle;
+    name = $sformatf("covariance read of entry %0d %s", k, half ? "Q" : "I");
+    when = $sformatf("read accepted at cycle %0d, first beat at %0d", ar, occ_first_beat);
+    refused = occ_first_beat >= 0 && occ_first_beat <= ar + longint'(COV_BLOCK_EDGES);
+    in_report = occ_first_rpt >= 0 && ar > occ_first_rpt;
+    after_last = occ_last_beat >= 0 && r > occ_last_beat;
+    must_refuse = refused && (occ_last_beat < 0 || r < occ_last_beat);
+    if (in_report || after_last) begin
+      entry = cov_mem[slot*COV_ENTRIES+k];
+      source = case_name[slot];
+      known = 1'b1;
+    end else begin
+      entry = cov_mem[cov_prev_slot*COV_ENTRIES+k];
+      source = case_name[cov_prev_slot];
+      known = cov_prev_known;
+    end
+    expected = half ? entry[63:32] : entry[31:0];
+
+    if (resp === SLVERR) begin
+      if (!refused || in_report)
+        fail($sformatf("%s: %s answered SLVERR with data %h outside accumulate and beam, expected OKAY with %s (%s)", what, name, data,
+                       known ? $sformatf("%h of case %s", expected, source) : "the previous entry", when));
+      else if (data !== 32'h0) fail($sformatf("%s: %s answered SLVERR with data %h, expected 00000000", what, name, data));
+    end else if (resp === OKAY) begin
+      if (must_refuse)
+        fail($sformatf("%s: %s answered OKAY with %h in accumulate, expected SLVERR with 00000000 (%s)", what, name, data, when));
+      else if (known && data !== expected)
+        fail($sformatf("%s: %s %s: expected %h of case %s, got %h (%s)", what, name,
+                       in_report ? "in report" : after_last ? "after the last beat" : "before accumulate", expected, source, data, when));
+    end else begin
+      fail($sformatf("%s: %s answered %b", what, name, resp));
+    end
+  endtask
+
   task automatic check_cov_during(input int slot, input int k);
     logic [31:0] data;
     logic [1:0] resp;
-    logic [63:0] current;
-    logic [63:0] previous;
-    bit half;
-    longint ar;
-    longint r;
-    half = k[0];
-    k = k >> 1;
-    current = cov_mem[slot*COV_ENTRIES+k];
-    previous = cov_mem[cov_prev_slot*COV_ENTRIES+k];
-    axi_read(A_COV + 14'(8 * k + 4 * half), data, resp);
-    ar = axi_ar_cycle;
-    r = axi_r_cycle;
-    if (resp === SLVERR) begin
-      if (data !== 32'h0) fail($sformatf("covariance read in an occasion: SLVERR with data %h", data));
-      if (occ_first_beat < 0 || (occ_first_rpt >= 0 && ar > occ_first_rpt))
-        fail($sformatf("covariance read of entry %0d answered SLVERR outside accumulate and beam", k));
-    end else if (resp === OKAY) begin
-      if (occ_first_beat >= 0 && ar > occ_first_beat + 8 && (occ_last_beat < 0 || r < occ_last_beat))
-        fail($sformatf("covariance read of entry %0d answered OKAY in accumulate (read accepted at cycle %0d)", k, ar));
-      else if (occ_first_rpt >= 0 && ar > occ_first_rpt) begin
-        if (data !== (half ? current[63:32] : current[31:0]))
-          fail($sformatf("covariance read of entry %0d in report: expected %h, got %h", k, half ? current[63:32] : current[31:0], data));
-      end else if (occ_last_beat >= 0 && r > occ_last_beat) begin
-        if (data !== (half ? current[63:32] : current[31:0]))
-          fail($sformatf("covariance read of entry %0d after the last beat: expected %h, got %h", k, half ? current[63:32] : current[31:0], data));
-      end else if (cov_prev_known && data !== (half ? previous[63:32] : previous[31:0]))
-        fail($sformatf("covariance read of entry %0d before accumulate: expected %h, got %h", k, half ? previous[63:32] : previous[31:0], data));
+    axi_read(A_COV + 14'(4 * k), data, resp);
+    judge_cov_read(slot, k >> 1, k[0], data, resp, {"occasion ", case_name[slot]});
+  endtask
+
+  // an armed idle block, a read of entry k and beat 0 accepted offset clk edges after the read's address handshake
+  task automatic cov_read_meets_beat(input int slot, input int offset, input int k, input bit half);
+    logic [31:0] data;
+    logic [1:0] resp;
+    longint seen;
+    string what;
+    what = $sformatf("beat 0 of %s aimed %0d clk edges after the address handshake of a covariance read", case_name[slot], offset);
+    arm_case(slot);
+    wait_ready_seen();
+    if (elem_valid || elem_ready !== 1'b1) fail({what, ": elem_ready low or a beat on offer before the read"});
+    fork
+      begin
+        axi_read(A_COV + 14'(8 * k + 4 * half), data, resp);
+
+        // no later read needs this occasion's covariance, so rst_n ends it once the refused read is answered
+        if (offset <= COV_BLOCK_EDGES) begin
+          abort_stream();
+          core_reset_now(16);
+        end
+      end
+      begin
+        // the handshake is on the fourth clk edge after the sample point that first sees arvalid
+        do @(sample_ev); while (s_axi_arvalid !== 1'b1);
+        wait_cycles(offset + 2);
+        stream_case(slot);
+      end
+    join
+
+    seen = occ_first_beat - axi_ar_cycle;
+    if (seen != longint'(offset)) fail($sformatf("%s: beat accepted %0d clk edges after the handshake", what, seen));
+    judge_cov_read(slot, k, half, data, resp, what);
+
+    if (offset <= COV_BLOCK_EDGES) begin
+      check_after_core_reset(what);
+      cov_prev_known = 1'b0;
     end else begin
-      fail($sformatf("covariance read answered %b", resp));
+      wait_report_done(what);
+      after_occasion(slot, 1'b0, what);
+      cov_prev_slot = slot;
+      cov_prev_known = 1'b1;
     end
   endtask
 
@@ -1590,6 +1657,16 @@ module csie_tb;
     check_status(0, 1'b0, case_len_error[1][0], 1'b0, "b2b1");
     check_read(A_OCC_COUNT, 32'd2, 32'hFFFF_FFFF, "OCC_COUNT after b2b1");
     check_cov_all(1, "b2b1");
+    cov_prev_slot = 1;
+    cov_prev_known = 1'b1;
+
+    note("covariance reads in idle, beat 0 of small5 accepted 24 down to -2 clk edges after the address handshake");
+    load_case(0, "small5");
+    write_cfg(0);
+    elem_gap_pct = 0;
+    rpt_ready_pct = 100;
+    for (int offset = 24; offset >= -2; offset--)
+      cov_read_meets_beat(0, offset, (offset + 2) * 131 % COV_ENTRIES, offset[0]);
   endtask
 
   // AXI rules
