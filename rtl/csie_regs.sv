@@ -435,7 +435,6 @@ module csie_regs #(
   logic         pending;
   logic         cov_blocked;
   logic         cancelled;
-  logic         disturbed;
   logic [31:0]  status_word;
   logic [31:0]  cov_word;
 
@@ -451,7 +450,6 @@ module csie_regs #(
     if (!rst_n) begin
       serve_state <= SERVE_IDLE;
       cancelled <= 1'b0;
-      disturbed <= 1'b0;
     end else begin
       case (serve_state)
         SERVE_IDLE: begin
@@ -461,7 +459,6 @@ module csie_regs #(
         end
         SERVE_ISSUE: begin
           cancelled <= 1'b0;
-          disturbed <= 1'b0;
           if (!axi_rst_n || cov_blocked) begin
             serve_state <= SERVE_IDLE;
           end else begin
@@ -472,9 +469,6 @@ module csie_regs #(
           // the answer to a read cut off by an axi reset is still taken, then dropped
           if (!axi_rst_n) begin
             cancelled <= 1'b1;
-          end
-          if (cov_blocked) begin
-            disturbed <= 1'b1;
           end
           if (cov_valid) begin
             serve_state <= SERVE_IDLE;
@@ -512,8 +506,9 @@ module csie_regs #(
       cross_error <= 1'b1;
       cross_result <= '0;
     end else if (serve_state == SERVE_WAIT && cov_valid) begin
-      cross_error <= disturbed || cov_blocked;
-      cross_result <= (disturbed || cov_blocked) ? 32'd0 : cov_word;
+      // issued before the first beat, so the zero pass waited for it: the old entry
+      cross_error <= 1'b0;
+      cross_result <= cov_word;
     end
   end
 
