@@ -70,7 +70,17 @@ endef
 EQUIV_FINAL_DIR = $(realpath $(BUILD))/equiv_final
 EQUIV_FINAL_THREADS ?= 8
 EQUIV_FINAL_BUDGET ?= 300
+# the netlist under proof, the placement's clone report and the synthesis whose stages serve as hints
+EQUIV_FINAL_NETLIST ?= $(BUILD)/pnr/final.v
 CLONE_REPORT ?= $(BUILD)/pnr/reports/clones.txt
+EQUIV_HINTS ?= $(BUILD)/synth
+# The reference is the RTL, or with EQUIV_FINAL_GOLDEN a synthesized netlist of it, whose own proof against the RTL
+# is make equiv. An ECO's netlist descends from an older synthesis, whose stages do not lead to the changed RTL: the
+# proof against the RTL was undecided after 900 s, and against the new synthesized netlist it ends in seconds.
+EQUIV_FINAL_GOLDEN ?=
+
+drop-scan-out = perl -0pe 's/,(\s*)scan_out\)/)/ or die "no scan_out in the port list\n"; \
+           s/^(\s*)output(\s+\[15:0\]\s+)scan_out;$$/$$1wire$$2scan_out;/m or die "no scan_out output\n"' $(1) > $(2)
 
 define run-equiv-final
 test -z "$(filter-out 12,$(LANES))" || { echo "the reference is the rtl default of 12 lanes, not LANES=$(LANES)"; exit 1; }
@@ -82,28 +92,27 @@ $(GATESYN) ref --top csie $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_o
     -o $(2)/in/ref.v --findings $(2)/findings.txt $(RTL) > $(2)/ref_log.txt 2>&1 || { tail -n 20 $(2)/ref_log.txt; exit 1; }
 
 python3 scripts/clone_pairs.py $(1) --report $(CLONE_REPORT) -o $(2)/clones.txt --merged $(2)/merged.v
-perl -0pe 's/,(\s*)scan_out\)/)/ or die "no scan_out in the port list\n"; \
-           s/^(\s*)output(\s+\[15:0\]\s+)scan_out;$$/$$1wire$$2scan_out;/m or die "no scan_out output\n"' \
-    $(2)/merged.v > $(2)/in/csie.v
+$(call drop-scan-out,$(2)/merged.v,$(2)/in/csie.v)
 
-cp -r $(BUILD)/synth/equiv/in/stages $(2)/in/stages
-cp $(BUILD)/synth/csie.v $(2)/in/stages/synthesized.v
+$(if $(EQUIV_FINAL_GOLDEN),$(call drop-scan-out,$(EQUIV_FINAL_GOLDEN),$(2)/in/golden.v))
+$(if $(EQUIV_FINAL_GOLDEN),,cp -r $(EQUIV_HINTS)/equiv/in/stages $(2)/in/stages)
+$(if $(EQUIV_FINAL_GOLDEN),,cp $(EQUIV_HINTS)/csie.v $(2)/in/stages/synthesized.v)
 
 { echo "input_paths:"; \
-  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/$(if $(EQUIV_FINAL_GOLDEN),golden,ref).v', 'in/ref.v.boxes']"; \
   echo "  - ['in/csie.v', 'in/ref.v.boxes']"; \
   echo "verilog_design1_top: 'csie'"; \
   echo "verilog_design2_top: 'csie'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
   echo "mode: replace"; \
-  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/findings.txt && echo dont_care || echo free)"; \
+  echo "golden_x: $(if $(EQUIV_FINAL_GOLDEN),free,$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/findings.txt && echo dont_care || echo free))"; \
   echo "coarse_cells: true"; \
   echo "clock: ['clk', 'axi_clk']"; \
   echo "control_rule: off"; \
   echo "constants: {scan_en: 0}"; \
   echo "reset: {rst_n: 0, axi_rst_n: 0}"; \
   echo "reset_cycles: 16"; \
-  echo "hints: ['in/stages']"; \
+  $(if $(EQUIV_FINAL_GOLDEN),,echo "hints: ['in/stages']";) \
   echo "threads: $(EQUIV_FINAL_THREADS)"; \
   echo "budget_wall_s: $(EQUIV_FINAL_BUDGET)"; \
   echo "report_json: report.json"; \
@@ -119,7 +128,7 @@ endef
 # clones sit behind its clock gate and may power up with other values than their original until its first load,
 # which the proof does not cover.
 equiv-final:
-	$(call run-equiv-final,$(BUILD)/pnr/final.v,$(EQUIV_FINAL_DIR))
+	$(call run-equiv-final,$(EQUIV_FINAL_NETLIST),$(EQUIV_FINAL_DIR))
 	cd $(EQUIV_FINAL_DIR) && $(EQCHECK) --config job.yaml > run.txt 2>&1; status=$$?; \
 	    grep -h "Verdict\|diagnosis" $(EQUIV_FINAL_DIR)/run.txt; exit $$status
 
@@ -129,7 +138,7 @@ equiv-final-selftest:
 	rm -rf $(EQUIV_FINAL_DIR)_selftest
 	mkdir -p $(EQUIV_FINAL_DIR)_selftest
 	perl -0pe 's/\bBUF(x\d+_ASAP7_75t_\w+\s+\S+\s+\(\.A\([^()]*\),\s*\.Y\(irq\)\))/INV$$1/ or die "no buffer drives irq\n"' \
-	    $(BUILD)/pnr/final.v > $(EQUIV_FINAL_DIR)_selftest/damaged.v
+	    $(EQUIV_FINAL_NETLIST) > $(EQUIV_FINAL_DIR)_selftest/damaged.v
 	$(call run-equiv-final,$(EQUIV_FINAL_DIR)_selftest/damaged.v,$(EQUIV_FINAL_DIR)_selftest/run)
 	cd $(EQUIV_FINAL_DIR)_selftest/run && $(EQCHECK) --config job.yaml > run.txt 2>&1; status=$$?; \
 	    grep -h "Verdict" run.txt; test $$status -eq 1 || { echo "the damaged netlist ended with exit $$status, not 1"; exit 1; }
@@ -138,7 +147,7 @@ equiv-final-selftest:
 equiv-final-clones-selftest:
 	rm -rf $(EQUIV_FINAL_DIR)_clones_selftest
 	mkdir -p $(EQUIV_FINAL_DIR)_clones_selftest
-	python3 scripts/clone_pairs.py $(BUILD)/pnr/final.v --report $(CLONE_REPORT) \
+	python3 scripts/clone_pairs.py $(EQUIV_FINAL_NETLIST) --report $(CLONE_REPORT) \
 	    --damage $(EQUIV_FINAL_DIR)_clones_selftest/damaged.v
 	python3 scripts/clone_pairs.py $(EQUIV_FINAL_DIR)_clones_selftest/damaged.v --report $(CLONE_REPORT) \
 	    --merged $(EQUIV_FINAL_DIR)_clones_selftest/merged.v; status=$$?; \
