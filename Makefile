@@ -9,6 +9,12 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 RTL := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
 SDC_FUNC := constraints/func.sdc
 
+# the routed netlist under proof is the released one, the ECO of release 1.1, with the clone report of its base
+# layout, proved against the synthesized netlist of the RTL (make equiv proves that against the RTL)
+EQUIV_FINAL_NETLIST ?= $(BUILD)/eco/final.v
+CLONE_REPORT ?= $(BUILD)/base/pnr/reports/clones.txt
+EQUIV_FINAL_GOLDEN ?= $(BUILD)/synth/csie.v
+
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
 
@@ -44,7 +50,8 @@ model-check:
 	python3 model/check_model.py
 	python3 model/rtl_tables.py --check
 
-# continuous integration: sources, bench with mutants and coverage, the flow at full size and its checks
+# continuous integration: sources, bench with mutants and coverage, the released layout rebuilt at full size with its
+# ECO, and their checks
 CI_JOBS ?= 8
 
 .PHONY: ci ci-bench ci-equiv ci-mutant-proof
@@ -61,4 +68,4 @@ ci-equiv:
 ci-mutant-proof:
 	$(MAKE) -f tests/mutant_proof/proof.mk BUILD=$(BUILD) mutant-proof mutant-proof-selftest
 
-ci: model-check lint ci-bench ci-mutant-proof synth equiv place check early-place ci-flow own-checks-ci ci-equiv
+ci: model-check lint ci-bench ci-mutant-proof synth equiv ci-flow own-checks-ci ci-equiv

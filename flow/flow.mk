@@ -1,6 +1,11 @@
 include tools/pnr.mk
 
 PNR := $(BUILD)/pnr
+# release 1.1: the layout of release 1.0 rebuilt in BASE, and its functional ECO in ECO, which is the released layout
+BASE := $(BUILD)/base
+BASE_SRC := $(BUILD)/base_src
+ECO := $(BUILD)/eco
+RELEASE_PNR := $(ECO)
 PNR_SDC ?= $(SDC_FUNC)
 PNR_ENV = NETLIST=$(BUILD)/synth/csie.v SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_DIR) \
           $(PNR_TOOL_ENV)
@@ -129,35 +134,71 @@ $(PNR)/final.gds: $(PNR)/final.odb flow/gds.py
 	    --top csie --out $@ > $(PNR)/logs/6_gds.log 2>&1 || { cat $(PNR)/logs/6_gds.log; exit 1; }
 	cat $(PNR)/logs/6_gds.log
 
-picture-routed: $(PNR)/final.odb flow/picture_routed.tcl
-	DEF_FILE=$(PNR)/final.def IMAGE_FILE=$(PNR)/csie_routed_full.png QT_QPA_PLATFORM=offscreen \
-	    openroad -exit flow/picture_routed.tcl > $(PNR)/logs/picture_routed.log 2>&1
-	convert $(PNR)/csie_routed_full.png -strip -resize 900x -colors 64 runs/csie_routed.png
+picture-routed: $(RELEASE_PNR)/final.odb flow/picture_routed.tcl
+	DEF_FILE=$(RELEASE_PNR)/final.def IMAGE_FILE=$(RELEASE_PNR)/csie_routed_full.png QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture_routed.tcl > $(RELEASE_PNR)/logs/picture_routed.log 2>&1
+	convert $(RELEASE_PNR)/csie_routed_full.png -strip -resize 900x -colors 64 runs/csie_routed.png
 
-# hand-off views of the routed block: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pins and GDS
+# Release 1.1 is a functional ECO on the routed layout of release 1.0, which is rebuilt from that commit's own
+# sources and must equal the layout signed off in run 15 byte for byte
+RELEASE_BASE := 401011105ff7a212ac7ad7b2cfb88467f903a080
+RELEASE_BASE_DEF_SHA256 := d597998f18d75a9e579109e554b7f3291b321ff695b51510bf532de173c1d6f7
+
+.PHONY: eco-base eco-layout eco-gds
+
+eco-base: $(BASE)/pnr/final.def
+eco-layout: $(ECO)/final.odb
+eco-gds: $(ECO)/final.gds
+
+$(BASE)/pnr/final.def:
+	git cat-file -e $(RELEASE_BASE)^{commit} || { echo "commit $(RELEASE_BASE) of release 1.0 is not in this clone"; exit 1; }
+	rm -rf $(BASE_SRC) $(BASE)
+	mkdir -p $(BASE_SRC)
+	git archive $(RELEASE_BASE) | tar -x -C $(BASE_SRC)
+	$(MAKE) -C $(BASE_SRC) BUILD=$(abspath $(BASE)) synth
+	$(MAKE) -C $(BASE_SRC) BUILD=$(abspath $(BASE)) gds
+	echo "$(RELEASE_BASE_DEF_SHA256)  $@" | sha256sum -c - || { echo "the rebuilt layout differs from release 1.0"; exit 1; }
+
+$(ECO)/eco.sha: $(BASE)/pnr/final.def FORCE
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/eco_release.tcl -- $(PNR_SETTINGS)
+
+$(ECO)/final.odb: $(ECO)/eco.sha
+	mkdir -p $(ECO)/logs
+	ECO_BASE_DB=$(BASE)/pnr/final.odb FLOW_SDC=$(FLOW_SDC) $(PNR_ENV) RESULTS_DIR=$(ECO) $(PNR_RUN) flow/eco_release.tcl \
+	    > $(ECO)/logs/eco.log 2>&1 || { tail -n 30 $(ECO)/logs/eco.log; exit 1; }
+	cat $(ECO)/reports/eco_summary.txt
+
+$(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py --def $(ECO)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake(ram|regfile)_.*' \
+	    --top csie --out $@ > $(ECO)/logs/gds.log 2>&1 || { cat $(ECO)/logs/gds.log; exit 1; }
+	cat $(ECO)/logs/gds.log
+
+# hand-off views of the released layout: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pins and GDS
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := ss ff func shift
 .PHONY: handoff
 
-handoff: $(PNR)/final.gds
+handoff: $(RELEASE_PNR)/final.gds
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF) $(PNR)/logs
+	mkdir -p $(HANDOFF) $(RELEASE_PNR)/logs
 	grep -v "^set_driving_cell" $(SDC_FUNC) > $(HANDOFF)/csie_views.sdc
 	for view in $(HANDOFF_VIEWS); do \
-	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF) $(PNR_ENV) $(PNR_RUN) flow/handoff.tcl \
-	        > $(PNR)/logs/7_handoff_$$view.log 2>&1 || { tail -n 30 $(PNR)/logs/7_handoff_$$view.log; exit 1; }; \
+	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF) $(PNR_ENV) RESULTS_DIR=$(RELEASE_PNR) $(PNR_RUN) flow/handoff.tcl \
+	        > $(RELEASE_PNR)/logs/handoff_$$view.log 2>&1 || { tail -n 30 $(RELEASE_PNR)/logs/handoff_$$view.log; exit 1; }; \
 	done
 	rm $(HANDOFF)/csie_views.sdc
-	cp $(PNR)/final.gds $(HANDOFF)/csie.gds
-	cp $(PNR)/final.spef $(HANDOFF)/csie.spef
+	cp $(RELEASE_PNR)/final.gds $(HANDOFF)/csie.gds
+	cp $(RELEASE_PNR)/final.spef $(HANDOFF)/csie.spef
 	ls -l $(HANDOFF)
 
-# through detailed routing and the final netlist, failing on a router violation or a negative slack that signoff/pending does not list
+# the layout of release 1.0 rebuilt through detailed routing and equal to run 15's, then the functional ECO of
+# release 1.1, failing on a router violation or a negative slack that signoff/pending does not list
 ci-flow:
 	$(MAKE) synth
-	$(MAKE) finish
-	python3 scripts/flow_gate.py $(PNR)/reports/5_eco_summary.txt
-	python3 scripts/flow_gate.py --selftest-bad x > $(PNR)/logs/flow_gate_selftest.log; test $$? -eq 1
+	$(MAKE) eco-gds
+	python3 scripts/flow_gate.py $(ECO)/reports/eco_summary.txt
+	python3 scripts/flow_gate.py --selftest-bad x > $(ECO)/logs/flow_gate_selftest.log; test $$? -eq 1
 
 # from a clean checkout to the layout and its views, then sign-off and the project's own checks, failing if any
 # fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -166,9 +207,10 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) gds
+	$(MAKE) eco-gds
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/csie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/csie || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+

@@ -1,6 +1,6 @@
-# checks that the sign-off command does not make
+# checks that the sign-off command does not make, on the released layout (the ECO of release 1.1)
 CHECK_OUT ?= $(BUILD)/checks
-CHECK_PNR ?= $(BUILD)/pnr
+CHECK_PNR ?= $(BUILD)/eco
 SIGNOFF_OUT ?= $(BUILD)/signoff/csie
 
 include tools/checks.mk
