@@ -7,7 +7,9 @@ design. The table keeps every finding, the change that followed and the test
 or run that covers it. DR-14 came from the first detailed route and changes
 the floorplan of DR-9. DR-15 to DR-17 came from a second reading of the plan
 after the layout was routed. DR-15 replaces the fix of DR-6, and DR-17 was
-already met by the floorplan of DR-14. Test names are runs of the testbench (``+test=NAME``)
+already met by the floorplan of DR-14. DR-18 and DR-19 are findings after
+release 1.0: DR-18 is fixed in release 1.1 by a metal-only ECO on the
+released layout. Test names are runs of the testbench (``+test=NAME``)
 or checks of the model (``model/check_model.py``) and of the flow.
 
 .. list-table::
@@ -146,3 +148,29 @@ or checks of the model (``model/check_model.py``) and of the flow.
        centre)
      - floorplan check (allowed orientations, with a mutant that turns one
        SRAM); run 13 layout
+   * - DR-18
+     - a covariance read accepted in idle is answered SLVERR with data 0
+       when the next occasion's first beat is accepted 3 to about 18 clk
+       edges after its address handshake, although the sequencer's zero pass
+       waits for the read and the old entry is fetched (release 1.0)
+     - serious
+     - the fetched entry is always answered OKAY; only a read that meets
+       accumulate or beam when it reaches the core, four clk edges after
+       the handshake, is refused, so the boundary is a first beat on edge
+       A + 2; the interface document states it. Release 1.1, a metal-only
+       ECO on the layout of release 1.0
+     - b2b run (first beat swept from 24 to -2 clk edges after the
+       handshake, failing at d = 18 on the RTL of release 1.0); the
+       covariance check of every run; signoff frozen and equiv on the ECO
+       layout
+   * - DR-19
+     - the register map gave STATUS a reset value of 0, but it reads
+       00000C00 (LANES in [15:8]); an arm written as the last report word
+       is accepted is taken or not by one clk edge, with no stated outcome
+     - minor
+     - the reset value corrected; the outcome stated in the interface
+       document's access rules (taken if the block is idle after the write
+       handshake edge or the clk edge after it, STATUS.armed shows it)
+     - axi run (STATUS after reset, with the LANES field that the
+       testbench reads back); the arm outcome is read from the RTL and is
+       not tested on its own

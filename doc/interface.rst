@@ -71,9 +71,10 @@ address  name          access  domain  reset     fields
 0x0000   ID            RO      axi     43534945  identification
 0x0004   CTRL          RW      axi     0         [0] enable, [1] irq_enable, [2] arm (write 1
                                                  to arm, reads 0)
-0x0008   STATUS        RO      clk     0         [2:0] state (0 idle, 1 accumulate, 2 beam,
+0x0008   STATUS        RO      clk     00000C00  [2:0] state (0 idle, 1 accumulate, 2 beam,
                                                  3 delay, 4 report), [3] ready, [4] cfg_error,
-                                                 [5] len_error, [6] armed, [15:8] LANES
+                                                 [5] len_error, [6] armed, [15:8] LANES (12,
+                                                 so STATUS reads 00000C00 after reset)
 0x000C   IRQ_STATUS    RW1C    axi     0         [0] done
 0x0010   PRB_START     RW      axi     0         [8:0]
 0x0014   N_PRB         RW      axi     1         [8:0]
@@ -129,8 +130,15 @@ write and read offered in the same cycle            the write is carried out fir
                                                     the same register returns the new value
 read of STATUS, OCC_COUNT or COV                    crosses to the clk domain and back; rvalid
                                                     follows a few cycles later
-COV read in accumulate or beam                      SLVERR, data 0
-COV read in idle, delay or report                   the entry's current value
+COV read in accumulate or beam                      SLVERR, data 0. The state is the one that the
+                                                    read meets on the fourth clk edge after the
+                                                    axi_clk edge A of its address handshake, so a
+                                                    read is refused when the occasion's first beat
+                                                    is accepted on clk edge A + 2 or earlier
+COV read in idle, delay or report                   the entry's current value; a read accepted in
+                                                    idle returns the previous occasion's entry when
+                                                    the next first beat is accepted on clk edge
+                                                    A + 3 or later, however close to the answer
 configuration write after an arm or in an occasion  stored at once, used from the next arm
 element beat offered before the arm                 not accepted; elem_ready is 0 until the arm is
                                                     taken and the generators are positioned
@@ -138,6 +146,13 @@ arm taken                                           STATUS.armed reads 1 by the 
                                                     response is given, and elem_ready rises within
                                                     PRB_START / 2 + 8 clk cycles of that response
                                                     when CTRL.enable is 1
+arm written as the last report word is accepted     taken if the block is back in idle after the
+                                                    axi_clk edge W that accepts the write or after
+                                                    the clk edge that follows W; otherwise no
+                                                    effect. STATUS.armed shows the outcome, and a
+                                                    second arm is harmless, so software that arms
+                                                    before IRQ_STATUS.done reads STATUS.armed and
+                                                    arms again when it is 0
 any clk-domain access while rst_n is asserted       SLVERR, data 0
 clk-domain access pending when rst_n is asserted    SLVERR, never carried out
 access in progress when axi_rst_n is asserted       dropped; no response

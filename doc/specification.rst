@@ -260,7 +260,10 @@ the beam engine runs, then the delay engine, then the quantizer, whose words
 leave on the report stream. The block returns to idle when the last report
 word has been accepted, counts the occasion in OCC_COUNT and sets
 IRQ_STATUS.done. The covariance stays readable over AXI until the next
-occasion's first beat is accepted. The next occasion needs a new arm, which is
+occasion's first beat is accepted: a read whose address handshake comes at
+least three clk edges before that beat returns the entry of the finished
+occasion, and one that comes later is refused (interface document, Access
+rules). The next occasion needs a new arm, which is
 taken once the block is idle, so software arms after IRQ_STATUS.done.
 
 Throughput
@@ -330,8 +333,9 @@ reset      minimum length                effect of this reset alone
 rst_n      16 clk cycles, clocks         the occasion is abandoned and the block is idle and
            running                       not armed; no report word is sent;
                                          the covariance and subband contents are undefined
-                                         until the next occasion's report; STATUS,
-                                         OCC_COUNT and len_error are cleared; a pending AXI
+                                         until the next occasion's report; STATUS (but
+                                         its LANES field), OCC_COUNT and len_error are
+                                         cleared; a pending AXI
                                          access to the clk domain is answered SLVERR, and
                                          every such access is answered SLVERR while rst_n is
                                          asserted; the configuration registers are kept,
