@@ -40,7 +40,8 @@ count from the mean clock arrival at the block's registers, not from the
 clock pins, so the chip's tree must clock the neighbouring registers at the
 time the block's tree clocks its own. The timing models give the insertion
 of each tree as its clock tree path, against the transition at the pin. For
-a rising edge at 0 ps input transition the models of run 14 give:
+a rising edge at 0 ps input transition the models of run 14 (release 1.0)
+and run 16 (release 1.1) give:
 
 ========  =================  =================
 clock     SS                 FF
@@ -234,13 +235,14 @@ timing models and the pin file are also committed in ``views/``, each
 opening with a line that names its generator. The sign-off configuration
 lists them as rebuilt views, so the committed copies must equal the built
 ones. Two runs of ``make handoff`` on the layout of run 14 gave byte-identical
-files, in about 22 s each.
+files, in about 22 s each. From release 1.1 on, ``make handoff`` writes the
+views from the ECO layout (``build/eco``).
 
 ==============  ===================================================  ==================
 file            contents                                             make target
 ==============  ===================================================  ==================
-csie.gds        the full layout with the kit's cell layouts merged.  ``gds``, copied by
-                The SRAM abstracts have no layout of their own, so   ``handoff``
+csie.gds        the full layout with the kit's cell layouts merged.  ``eco-gds``, copied
+                The SRAM abstracts have no layout of their own, so   by ``handoff``
                 the chip's SRAM layouts must be merged in.
 csie.lef        abstract with pins and obstructions                  ``handoff``,
                                                                      in ``views/``
@@ -250,8 +252,8 @@ csie_ff.lib     timing model at FF (0.77 V, 0 C)                     ``handoff``
                                                                      in ``views/``
 csie.v          flat Verilog netlist after scan stitching and        ``handoff``
                 routing, without fillers and taps
-csie.spef       parasitics extracted from the routed layout, for     ``finish``, copied by
-                SS and FF alike                                      ``handoff``
+csie.spef       parasitics extracted from the routed layout, for     ``eco-layout``,
+                SS and FF alike                                      copied by ``handoff``
 csie_func.sdc,  each mode's constraints with every value resolved,   ``handoff``
 csie_shift.sdc  port delays against the register nearest the mean
                 clock arrival at SS and FF
@@ -274,8 +276,8 @@ given by the sign-off record.
 Reading of the views
 --------------------
 
-The views of run 14 were read as a chip would take them, one corner a
-session, in OpenROAD and in OpenSTA::
+The views of run 14 (release 1.0) were read as a chip would take them, one
+corner a session, in OpenROAD and in OpenSTA::
 
     for corner in ss ff; do
         VIEWS_CORNER=$corner openroad -exit scripts/read_views.tcl
@@ -343,6 +345,56 @@ With VIEWS_ROUTE=1, OpenROAD places the instance at R0 in a die of 280.32 x
 die edges and routes each to its block pin on M2 to M7. All 352 nets were
 routed with no router violation. An earlier abstract with windows of one
 pitch stopped the router before routing, with no access point at axi_clk.
+
+The timing models of release 1.1 were read again in OpenSTA at SS and FF
+with the same script. Every figure of the table above, the clock pin loads
+and the clock insertion came out the same to 0.1 ps and 0.0001 fF. The
+abstract and the pin file of release 1.1 are byte-identical to those of
+release 1.0, so the OpenROAD reading and the trial route were not run again.
+
+Changes from release 1.0 to release 1.1
+---------------------------------------
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. Only
+wiring changed: three gate pins in the register block moved to other nets,
+and the five nets that they left or joined were rerouted (signoff's frozen
+check, run 16). No cell was added, removed, moved or resized.
+
+==============================  ===========================================================
+item                            change
+==============================  ===========================================================
+ports and pins                  none: the abstract (csie.lef) and the pin file are
+                                byte-identical to release 1.0's
+outline, placement, supply      none
+grid, clock trees
+GDS                             the wiring of five nets near the register block
+netlist                         three pin connections: u_regs._2376_ A and B to the output
+                                of a tie-high cell that also holds a lane memory's mask
+                                pin, u_regs._2382_/B to the net that flags a read refused
+                                at issue; the disturbed register, its next-state gates and
+                                the inverter u_regs._2377_ are left unread (the register
+                                keeps its place in its scan chain)
+timing models                   296 values of csie_ss.lib and 183 of csie_ff.lib differ by
+                                0.01 ps (coupling of the rerouted nets); no port figure
+                                above changed
+register behaviour              a COV read issued before the next occasion's first beat
+                                returns the previous entry with OKAY; release 1.0 answered
+                                SLVERR with data 0 when the first beat was accepted 3 to
+                                about 18 clk edges after the read's address handshake
+                                (design review DR-18). The interface document also gives
+                                STATUS its true reset value (00000C00) and the outcome of
+                                an arm written as the last report word is accepted (DR-19);
+                                the logic of both is unchanged
+==============================  ===========================================================
+
+Spare cells: release 1.1 adds none. Its change needed no new gate, and
+spare cells would have changed the base layers, which the ECO keeps as
+released. The layout has 768 tie-high and 9 tie-low cells, each holding a
+pin, whose outputs can feed further pins in a later metal-only change, as
+this one did, but it has no spare gates or flops. A later fix that needs a
+new gate therefore changes the base layers, and that change should add a
+spare-cell set by the register block, the sequencer, the beam, delay and
+quantizer control, and along the lane strips.
 
 Chip-level simulation
 ---------------------
