@@ -4,8 +4,8 @@ Layout runs
 Each run that decided something about the floorplan or the placement has a record here. The table
 ``runs.csv`` holds the main figures of every run, and ``csie_placed.png`` is the placed layout of
 runs 14 and 15, drawn from its DEF by ``make picture`` (``flow/picture.tcl``). Cell area is that of the standard cells without taps.
-``csie_routed.png`` is the final layout of runs 14 and 15, the released layout, written by ``make picture-routed`` (``flow/picture_routed.tcl``)
-from its DEF.
+``csie_routed.png`` is the final layout of run 16, the ECO layout of release 1.1, written by ``make picture-routed``
+(``flow/picture_routed.tcl``) from its DEF.
 
 =======================  ======================================================================
 record                   subject
@@ -21,6 +21,7 @@ record                   subject
 13_reset_and_arm         run 13, reset asserted on a clock edge, CTRL.arm, routed proof, SIGNOFF OPEN
 14_power_and_drop        run 14, power and static drop judged by the sign-off, compared with the own estimate
 15_release               run 15, make signoff and the release run from a clean clone, SIGNOFF PASS, release 1.0
+16_release_1_1           run 16, metal-only functional ECO on the layout of release 1.0, SIGNOFF PASS, release 1.1
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from
