@@ -151,6 +151,8 @@ eco-layout: $(ECO)/final.odb
 eco-gds: $(ECO)/final.gds
 
 $(BASE)/pnr/final.def:
+	git cat-file -e $(RELEASE_BASE)^{commit} 2>/dev/null || \
+	    { test "$$(git rev-parse --is-shallow-repository)" = true && git fetch -q --unshallow; } || true
 	git cat-file -e $(RELEASE_BASE)^{commit} || { echo "commit $(RELEASE_BASE) of release 1.0 is not in this clone"; exit 1; }
 	rm -rf $(BASE_SRC) $(BASE)
 	mkdir -p $(BASE_SRC)
