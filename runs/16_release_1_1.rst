@@ -12,9 +12,10 @@ rebuilt from the changed RTL.
 
 Run 16 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone with an
 empty build folder, standing beside the specification's locked limits, so
-that the lock was compared. The clone's tree equals that of commit a4e37aa
-(the commits after it change documents only). It ended with exit 0 after
-3,124 s.
+that the lock was compared, followed by the release run on the same build.
+The clone's tree equals that of commit a4e37aa (the commits after it, up to
+the release commit 2796fd6, change documents only). ``make signoff`` ended
+with exit 0 after 3,124 s.
 
 The start of the ECO
 --------------------
@@ -143,6 +144,45 @@ the placement's register clones merged, against the synthesized netlist)
 was not part of this run. On the same ECO layout in the working build it
 ended equivalent in 22 s, and its selftest ended not equivalent, as it must;
 CI runs it on every landing.
+
+Release run
+-----------
+
+With the run 16 record, the README's release section and
+``runs/signoff.csv`` committed as 2796fd6, the clone was brought to that
+commit (documents and the recorded figures only; no build input changed)
+and ``signoff run signoff/csie.toml --release -j 8 --out
+build/signoff/csie-release`` ran on the same build. It ended with exit 0
+after 2,674 s. The release bars allow nothing open, and the record check
+compared the run's figures with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 291 s
+   PASS  slack        36 of 36 items passed, 445 s
+   PASS  lvs          7 of 7 items passed, 459 s
+   PASS  bench        16 of 16 items passed, 767 s
+   PASS  clocks       16 of 16 items passed, 1020 s
+   PASS  equiv        6 of 6 items passed, 1256 s
+   PASS  coverage     3 of 3 items passed, 1760 s
+   PASS  routing      6 of 6 items passed, 1945 s
+   PASS  power        4 of 4 items passed, 2028 s
+   PASS  drc          3 of 3 items passed, 2193 s
+   PASS  ir           2 of 2 items passed, 2207 s
+   PASS  gatesim      24 of 24 items passed, 2590 s
+   PASS  mutants      2 of 2 items passed, 2628 s
+   PASS  rtl          7 of 7 items passed, 2654 s
+   PASS  goals        2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS csie: 31 passed; not applicable: antenna, levels, faults
+
+The checks not shown (placement, grid, design, size, structure, crossings,
+electrical, parasitics, corners, macros, exceptions, constrained, sdc)
+passed as well. Antenna, levels and faults do not apply: ASAP7 has no
+antenna rules, the block has no hardened sub-block, and the configuration
+lists no fault.
 
 Before and after
 ----------------
