@@ -449,6 +449,30 @@ port with a bit mask (wclk, wen_in, waddr_in, wdata_in, wmask_in). The
 fakeram_256x128 has one port (clk, ce_in, we_in, addr_in, wd_in, rd_out) that
 reads when ce_in is 1 and we_in is 0.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked through a clock gate of its own, a csie_clock_gate in
+its wrapper. An accumulator SRAM has one gate for both its clock pins,
+enabled by ren | wen, so that the accumulate loop from rdata_out to
+wdata_in keeps one clock; a subband SRAM's gate is enabled by its ce_in.
+The enables are registers (ren and wen are lane registers with reset, and
+ce is the occasion state's choice among the engines' enable registers),
+so each reaches the gate's latch within the cycle before the edge on which
+the SRAM samples it. An SRAM clock pin therefore rises in exactly the
+cycles in which the SRAM is read or written, with no extra cycle for the
+gate's enable timing. A port that is not enabled does nothing on an edge, so
+the gating changes no SRAM content or output.
+
+In scan shift (scan_en = 1) the gates' test enable opens them, as for every
+other gate in the block, so the SRAM clocks run on every shift edge and no
+gate's latch is on a shift path; the SRAM contents are undefined after
+scan. While rst_n is asserted the lane enables are held at 0 and the
+occasion state at idle, so from the second clk edge after the pin falls the
+SRAM clocks stop until the first access after the release. The SRAMs have
+no reset and keep their (undefined) contents through it, as before the
+gating.
+
 Size
 ~~~~
 
@@ -561,7 +585,9 @@ Clocks and scan
 ~~~~~~~~~~~~~~~
 
 Each clock has its own tree from its south pin, built after placement, with
-the SRAM clock pins on the register tree. The two trees share no path, so
+the SRAM clock gates on the register tree: each gate takes the place of a
+leaf buffer, fed from the input net of the leaf nearest its SRAM, placed
+beside the SRAM's clock pin and sized ICGx8DC for a leaf's drive. The two trees share no path, so
 their balance at the registers that exchange data is checked at SS and FF,
 and every crossing bit is padded for hold at FF.
 

@@ -461,13 +461,14 @@ module csie #(
     csie_acc_ram #(
       .LANES (LANES)
     ) u_acc_ram (
-      .clk   (clk),
-      .ren   (ram_ren),
-      .raddr (ram_raddr),
-      .rdata (ram_rdata),
-      .wen   (ram_wen),
-      .waddr (ram_waddr),
-      .wdata (ram_wdata)
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ren     (ram_ren),
+      .raddr   (ram_raddr),
+      .rdata   (ram_rdata),
+      .wen     (ram_wen),
+      .waddr   (ram_waddr),
+      .wdata   (ram_wdata)
     );
   end
 
@@ -574,12 +575,13 @@ module csie #(
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_subband_ram
     csie_sb_ram u_sb_ram (
-      .clk   (clk),
-      .ce    (sb_ce[antenna]),
-      .we    (sb_we[antenna]),
-      .addr  (sb_addr[8*antenna +: 8]),
-      .wdata (sb_wdata[128*antenna +: 128]),
-      .rdata (sb_rdata[128*antenna +: 128])
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (sb_ce[antenna]),
+      .we      (sb_we[antenna]),
+      .addr    (sb_addr[8*antenna +: 8]),
+      .wdata   (sb_wdata[128*antenna +: 128]),
+      .rdata   (sb_rdata[128*antenna +: 128])
     );
   end
 
