@@ -9,11 +9,11 @@ RTL_FILES := $(sort $(wildcard rtl/*.sv))
 RTL := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
 SDC_FUNC := constraints/func.sdc
 
-# the routed netlist under proof is the released one, the ECO of release 1.1, with the clone report of its base
-# layout, proved against the synthesized netlist of the RTL (make equiv proves that against the RTL)
-EQUIV_FINAL_NETLIST ?= $(BUILD)/eco/final.v
-CLONE_REPORT ?= $(BUILD)/base/pnr/reports/clones.txt
-EQUIV_FINAL_GOLDEN ?= $(BUILD)/synth/csie.v
+# the routed netlist under proof is the released one, the layout of release 1.2, with its placement's clone report,
+# proved against the RTL with the synthesis stages as hints
+EQUIV_FINAL_NETLIST ?= $(BUILD)/pnr/final.v
+CLONE_REPORT ?= $(BUILD)/pnr/reports/clones.txt
+EQUIV_FINAL_GOLDEN ?=
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -50,8 +50,8 @@ model-check:
 	python3 model/check_model.py
 	python3 model/rtl_tables.py --check
 
-# continuous integration: sources, bench with mutants and coverage, the released layout rebuilt at full size with its
-# ECO, and their checks
+# continuous integration: sources, bench with mutants and coverage, the released layout rebuilt at full size, and
+# their checks
 CI_JOBS ?= 8
 
 .PHONY: ci ci-bench ci-equiv ci-mutant-proof

@@ -46,19 +46,36 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 
-# memory clock pins
-# The tree builder would put the memories on a macro tree of their own, clocked well before the registers, so
-# their clock pins are taken off before the tree is built and joined to the register tree afterwards.
-set memory_clock_pins {}
+# memory clock gates
+# Each memory is clocked through its own gate. The tree builder would hang the gates on a macro tree of their own,
+# clocked well before the registers, so each gate's clock input is taken off before the tree is built and joined to
+# the register tree afterwards, in the place of a leaf buffer.
+set memory_gates {}
 foreach cell [get_cells -filter {is_memory==1} *] {
   foreach pin [get_pins -of_objects $cell -filter {is_clock==true}] {
     set iterm [sta::sta_to_db_pin $pin]
-    lappend memory_clock_pins [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set driver ""
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal]} {
+        set driver [$load getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^ICG} [[$driver getMaster] getName]]} {
+      error "cts: [get_full_name $pin] is not driven by a clock gate"
+    }
+    if {$driver ni $memory_gates} {
+      lappend memory_gates $driver
+    }
   }
 }
-if {[llength $memory_clock_pins] == 0} {
-  error "cts: no memory clock pin found"
+if {[llength $memory_gates] == 0} {
+  error "cts: no memory clock gate found"
+}
+set memory_gate_roots {}
+foreach gate $memory_gates {
+  set clock_input [$gate findITerm CLK]
+  lappend memory_gate_roots [list $gate [$clock_input getNet]]
+  $clock_input disconnect
 }
 
 # trees
@@ -121,18 +138,22 @@ proc buffer_input {inst} {
   error "cts: [$inst getName] has no input"
 }
 
-# a memory pin loads a leaf net like a dozen registers, so each memory gets a copy of the nearest leaf buffer,
-# fed from the same net, which keeps its clock in step with the registers
+# Each gate takes the place of a leaf buffer: it is fed from the input net of the leaf nearest its memory, sits
+# beside the memory's clock pin and has a leaf's drive, so the memory clock keeps step with the registers.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set memory_index 0
-foreach entry $memory_clock_pins {
-  lassign $entry iterm root
-  set memory [$iterm getInst]
-  if {[info exists memory_clock_net($memory)]} {
-    $iterm connect $memory_clock_net($memory)
-    continue
+set gate_master [[ord::get_db] findMaster $memory_gate_master]
+if {$gate_master eq "NULL"} {
+  error "cts: no master $memory_gate_master"
+}
+foreach entry $memory_gate_roots {
+  lassign $entry gate root
+  set pins {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      lappend pins $load
+    }
   }
-  lassign [centre_of [$iterm getBBox]] x y
+  lassign [centre_of [[lindex $pins 0] getBBox]] x y
   set nearest ""
   set nearest_distance -1
   foreach leaf [leaf_buffers $root] {
@@ -146,21 +167,12 @@ foreach entry $memory_clock_pins {
   if {$nearest eq ""} {
     error "cts: no leaf buffer below [$root getName]"
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] "memory_clock_buffer_$memory_index"]
-  set net [odb::dbNet_create $block "memory_clock_$memory_index"]
-  $net setSigType CLOCK
-  [buffer_input $buffer] connect [[buffer_input $nearest] getNet]
-  foreach output [$buffer getITerms] {
-    if {[$output isOutputSignal]} {
-      $output connect $net
-    }
-  }
-  $iterm connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  set memory_clock_net($memory) $net
-  puts [format "cts: [$memory getName] from beside [$nearest getName], %.1f um" [expr {double($nearest_distance) / $dbu}]]
-  incr memory_index
+  $gate swapMaster $gate_master
+  [$gate findITerm CLK] connect [[buffer_input $nearest] getNet]
+  $gate setLocation [expr {int($x)}] [expr {int($y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "cts: [$gate getName] beside [[[lindex $pins 0] getInst] getName], fed beside [$nearest getName], %.1f um" \
+    [expr {double($nearest_distance) / $dbu}]]
 }
 global_connect
 detailed_placement
@@ -233,8 +245,9 @@ report_clock_arrivals $summary
 
 # repair at both corners
 set hold_margin 5
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_outside_loops -setup -setup_margin 0
+pad_accumulate_branches $hold_margin {estimate_parasitics -placement}
+repair_outside_loops -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
@@ -243,6 +256,7 @@ report_corner_slack $summary "repaired"
 report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $reports_dir/4_cts_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 >> $reports_dir/4_cts_paths.rpt
 report_design_area >> $summary
+append_line $summary "hold buffers in accumulate loops [count_loop_hold_buffers]"
 
 write_db $results_dir/4_cts.odb
 write_def $results_dir/4_cts.def

@@ -15,8 +15,9 @@ report_corner_slack $summary "routed"
 set hold_margin 4
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 2
-repair_timing -hold -hold_margin $hold_margin
+repair_outside_loops -setup -setup_margin 2
+pad_accumulate_branches $hold_margin {}
+repair_outside_loops -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -36,3 +37,4 @@ append_line $summary [format "signal wire %.0f um" [signal_wire_length]]
 extract_routed $results_dir/5_eco.spef
 report_corner_slack $summary "after eco"
 report_design_area >> $summary
+append_line $summary "hold buffers in accumulate loops [count_loop_hold_buffers]"

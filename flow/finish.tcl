@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] stage_setup.tcl]
 
 read_corner_libraries
-read_db $results_dir/5_eco.odb
+read_db $results_dir/5_4_leakage.odb
 read_built_timing
 hook after_read_design
 

@@ -1,11 +1,12 @@
 include tools/pnr.mk
 
 PNR := $(BUILD)/pnr
-# release 1.1: the layout of release 1.0 rebuilt in BASE, and its functional ECO in ECO, which is the released layout
+# release 1.2: the layout in PNR is the released one; release 1.1 (release 1.0's layout rebuilt in BASE and its
+# functional ECO in ECO) stays buildable for comparison
 BASE := $(BUILD)/base
 BASE_SRC := $(BUILD)/base_src
 ECO := $(BUILD)/eco
-RELEASE_PNR := $(ECO)
+RELEASE_PNR := $(PNR)
 PNR_SDC ?= $(SDC_FUNC)
 PNR_ENV = NETLIST=$(BUILD)/synth/csie.v SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_DIR) \
           $(PNR_TOOL_ENV)
@@ -78,12 +79,13 @@ FLOW_SDC=$(FLOW_SDC) $(PNR_ENV) $(PNR_RUN) $(1) > $(PNR)/logs/$(2).log 2>&1 || {
 echo "$(2) $$(( $$(date +%s) - start )) s" >> $(PNR)/logs/times.txt
 endef
 
-.PHONY: cts global-route route eco finish gds picture-routed ci-flow signoff
+.PHONY: cts global-route route eco leakage finish gds picture-routed ci-flow signoff
 
 cts: $(PNR)/4_cts.odb
 global-route: $(PNR)/5_1_global.odb
 route: $(PNR)/5_route.odb
 eco: $(PNR)/5_eco.odb
+leakage: $(PNR)/5_4_leakage.odb
 finish: $(PNR)/final.odb
 gds: $(PNR)/final.gds
 
@@ -115,7 +117,15 @@ $(PNR)/5_eco.odb: $(PNR)/eco.sha
 	$(call late-stage,flow/eco.tcl,5_3_eco)
 	cat $(PNR)/reports/5_eco_summary.txt
 
-$(PNR)/finish.sha: $(PNR)/5_eco.odb FORCE
+# leakage recovery: cells swapped to a higher threshold voltage where setup slack at SS allows, in place
+$(PNR)/leakage.sha: $(PNR)/5_eco.odb FORCE
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/recover_leakage.tcl -- $(PNR_SETTINGS)
+
+$(PNR)/5_4_leakage.odb: $(PNR)/leakage.sha
+	$(call late-stage,flow/recover_leakage.tcl,5_4_leakage)
+	grep -v '^swap ' $(PNR)/reports/5_4_leakage_summary.txt
+
+$(PNR)/finish.sha: $(PNR)/5_4_leakage.odb FORCE
 	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/finish.tcl -- $(PNR_SETTINGS)
 
 $(PNR)/final.odb: $(PNR)/finish.sha
@@ -194,13 +204,14 @@ handoff: $(RELEASE_PNR)/final.gds
 	cp $(RELEASE_PNR)/final.spef $(HANDOFF)/csie.spef
 	ls -l $(HANDOFF)
 
-# the layout of release 1.0 rebuilt through detailed routing and equal to run 15's, then the functional ECO of
-# release 1.1, failing on a router violation or a negative slack that signoff/pending does not list
+# the layout of release 1.2 through detailed routing, leakage recovery and the GDS, failing on a router violation
+# or a negative slack that signoff/pending does not list
 ci-flow:
 	$(MAKE) synth
-	$(MAKE) eco-gds
-	python3 scripts/flow_gate.py $(ECO)/reports/eco_summary.txt
-	python3 scripts/flow_gate.py --selftest-bad x > $(ECO)/logs/flow_gate_selftest.log; test $$? -eq 1
+	$(MAKE) gds
+	python3 scripts/flow_gate.py $(PNR)/reports/5_eco_summary.txt
+	python3 scripts/flow_gate.py $(PNR)/reports/6_final_summary.txt
+	python3 scripts/flow_gate.py --selftest-bad x > $(PNR)/logs/flow_gate_selftest.log; test $$? -eq 1
 
 # from a clean checkout to the layout and its views, then sign-off and the project's own checks, failing if any
 # fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
@@ -209,7 +220,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) synth
-	$(MAKE) eco-gds
+	$(MAKE) gds
 	$(MAKE) handoff
 	status=0; \
 	signoff run signoff/csie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/csie || status=1; \

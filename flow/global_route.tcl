@@ -18,8 +18,9 @@ report_corner_slack $summary "global route"
 set hold_margin 5
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_outside_loops -setup -setup_margin 0
+pad_accumulate_branches $hold_margin {estimate_parasitics -global_routing}
+repair_outside_loops -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_congestion_repaired.rpt
@@ -29,5 +30,6 @@ report_corner_slack $summary "repaired"
 report_checks -path_delay max -corner ss -group_path_count 10 -digits 1 > $reports_dir/5_1_global_paths.rpt
 report_checks -path_delay min -corner ff -group_path_count 10 -digits 1 >> $reports_dir/5_1_global_paths.rpt
 report_design_area >> $summary
+append_line $summary "hold buffers in accumulate loops [count_loop_hold_buffers]"
 
 write_db $results_dir/5_1_global.odb

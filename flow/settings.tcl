@@ -63,6 +63,10 @@ set lane_band 24.84
 set lane_accumulator_regexp {^g_lane\\?\[(\d+)\\?\]\.(u_acc_ram\.|u_lane\.(real|imaginary)_product_q)}
 set accumulator_width 8.1
 
+# hold pads on the branch into the accumulate add, and the memory clock gates
+set branch_pad_master BUFx2_ASAP7_75t_R
+set memory_gate_master ICGx8DC_ASAP7_75t_L
+
 # pins
 set pin_layers {M5 M7}
 

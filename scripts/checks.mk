@@ -1,9 +1,12 @@
-# checks that the sign-off command does not make, on the released layout (the ECO of release 1.1)
+# checks that the sign-off command does not make, on the released layout (release 1.2)
 CHECK_OUT ?= $(BUILD)/checks
-CHECK_PNR ?= $(BUILD)/eco
+CHECK_PNR ?= $(BUILD)/pnr
 SIGNOFF_OUT ?= $(BUILD)/signoff/csie
 
 include tools/checks.mk
+include tools/sram_clocks.mk
+include tools/gate_mutants.mk
+include tools/power_windows.mk
 
 # the routed layout where it exists, else the placed one with stitched chains
 SCAN_NETLIST ?= $(firstword $(wildcard $(CHECK_PNR)/final.v) $(CHECK_PNR)/3_place.v)
@@ -19,9 +22,10 @@ BALANCE_ENV = NETLIST=$(BALANCE_NETLIST) SPEF=$(BALANCE_SPEF) SDC=$(SDC_FUNC) PL
 
 FANOUT_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
 
-OWN_CHECKS = scan-shift xcheck reset-pins slvt-share stage-balance register-fanout layout-rules
+OWN_CHECKS = scan-shift xcheck reset-pins slvt-share stage-balance register-fanout layout-rules sram-clocks \
+             sram-clocks-rtl sram-clocks-mutants
 OWN_SELFTESTS = scan-shift-selftest xcheck-fault reset-pins-selftest slvt-share-selftest stage-balance-selftest \
-                register-fanout-mutant layout-rules-mutants
+                register-fanout-mutant layout-rules-mutants sram-clocks-selftest sram-clocks-mutants-selftest
 
 .PHONY: own-checks own-checks-selftest slvt-share slvt-share-selftest stage-balance stage-balance-selftest \
         register-fanout register-fanout-mutant reset-pins reset-pins-selftest layout-rules layout-rules-mutants
@@ -98,7 +102,8 @@ layout-rules-mutants:
 # the lane stage balance needs the sign-off run's parasitics, so it runs with make signoff only
 .PHONY: own-checks-ci
 own-checks-ci:
-	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck reset-pins slvt-share register-fanout layout-rules"
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS="scan-shift xcheck reset-pins slvt-share register-fanout layout-rules \
+	    sram-clocks sram-clocks-rtl sram-clocks-selftest sram-clocks-mutants"
 
 # the project's own static drop estimate at the sign-off run's workload power, kept to compare with the sign-off
 # drop figure and no longer part of the own checks
@@ -118,3 +123,16 @@ ir-drop-selftest:
 	    -exit scripts/ir_drop.tcl > $(CHECK_OUT)/ir_selftest/ir_drop_selftest.log 2>&1; status=$$?; \
 	    grep "^power\|load current\|static drop\|PASS\|FAIL" $(CHECK_OUT)/ir_selftest/ir_drop_selftest.log; \
 	    test $$status -eq 1 && grep -qx "FAIL ir drop" $(CHECK_OUT)/ir_selftest/ir_drop_selftest.log
+
+# latency, slew and skew of every SRAM clock pin, and the slack of each gate's enable, at SS and FF, one corner a
+# session on the released layout; a report, not judged
+.PHONY: sram-clock-timing
+sram-clock-timing:
+	mkdir -p $(CHECK_OUT)
+	for corner in SS FF; do \
+	    NETLIST=$(CHECK_PNR)/final.v SPEF=$(CHECK_PNR)/final.spef SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    CORNER=$$corner OUT=$(CHECK_OUT)/sram_clock_timing_$$corner.tsv \
+	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/sram_clock_timing.tcl \
+	        > $(CHECK_OUT)/sram_clock_timing_$$corner.log 2>&1 || { grep -v "^Warning" $(CHECK_OUT)/sram_clock_timing_$$corner.log | tail -n 5; exit 1; }; \
+	done
+	cat $(CHECK_OUT)/sram_clock_timing_SS.tsv $(CHECK_OUT)/sram_clock_timing_FF.tsv

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fails on a router violation or a negative slack of the layout flow that signoff/pending does not list.
+"""Fails on a router violation (or a DRC marker of the final stage) or a negative slack of the layout flow that signoff/pending does not list.
 Only the slack lines of the last stage in the summary are judged, because the ECO stage repairs what routing left."""
 import argparse
 import re
@@ -7,7 +7,7 @@ import sys
 import tempfile
 
 SLACK = re.compile(r"^(\S+(?: \S+)?)\s+(ss|ff)\s+setup wns\s+(-?[\d.]+)\s+hold wns\s+(-?[\d.]+)\s*$")
-VIOLATIONS = re.compile(r"^router violations (\d+)\s*$")
+VIOLATIONS = re.compile(r"^(?:router violations|drc markers) (\d+)\s*$")
 
 
 def pending_keys(path):

@@ -2,17 +2,12 @@ include = "signoff/csie.limits.toml"
 design = "design.json"
 patience = 3
 
-# release 1.1: the routed layout of release 1.0 with a metal-only functional ECO, proved against the synthesized
-# corrected RTL
+# release 1.2: a new layout of the corrected RTL with gated SRAM clocks, on the floorplan, pins and abstract of
+# release 1.1
 [files]
 synth = "build/synth/csie.v"
-def = "build/eco/final.def"
-gds = "build/eco/final.gds"
-
-[frozen]
-start = "build/base/pnr/final.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "pin_order", "outline", "ports"]
-reason = "release 1.1 changes only the wiring of release 1.0's layout: three gate pins move to other nets"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[mode]]
 name = "func"
