@@ -28,6 +28,8 @@ ifeq ($(SRAM_CLOCKS_SELFTEST_NETLIST),)
 ifeq ($(SRAM_CLOCKS_SELFTEST_RTL),)
 	rm -rf $(BUILD)/rtl_1_1
 	mkdir -p $(BUILD)/rtl_1_1
+	git cat-file -e $(SRAM_CLOCKS_UNGATED_COMMIT)^{commit} 2>/dev/null || \
+	    { test "$$(git rev-parse --is-shallow-repository)" = true && git fetch -q --unshallow; } || true
 	git archive $(SRAM_CLOCKS_UNGATED_COMMIT) rtl | tar -x -C $(BUILD)/rtl_1_1
 endif
 	$(SRAM_CLOCKS) --rtl $(or $(SRAM_CLOCKS_SELFTEST_RTL),$(BUILD)/rtl_1_1/rtl) \
