@@ -9,7 +9,9 @@ the floorplan of DR-9. DR-15 to DR-17 came from a second reading of the plan
 after the layout was routed. DR-15 replaces the fix of DR-6, and DR-17 was
 already met by the floorplan of DR-14. DR-18 and DR-19 are findings after
 release 1.0: DR-18 is fixed in release 1.1 by a metal-only ECO on the
-released layout. Test names are runs of the testbench (``+test=NAME``)
+released layout. DR-20 to DR-23 are findings on the plan of release 1.2, the
+gating of the SRAM clocks and the recovery of leakage, fixed in its new
+layout (run 17). Test names are runs of the testbench (``+test=NAME``)
 or checks of the model (``model/check_model.py``) and of the flow.
 
 .. list-table::
@@ -174,3 +176,44 @@ or checks of the model (``model/check_model.py``) and of the flow.
      - axi run (STATUS after reset, with the LANES field that the
        testbench reads back); the arm outcome is read from the RTL and is
        not tested on its own
+   * - DR-20
+     - a gate on each of a register file's two clock pins breaks the common
+       clock of the accumulate loop from rdata_out to wdata_in, whose 5%
+       derates would no longer cancel (about 17 ps at SS)
+     - serious
+     - one gate for both clock pins of a register file, enabled by
+       ren | wen (``csie_acc_ram``)
+     - run 17: setup of the loop at SS in every lane after the tree
+       (``sram-clock-timing``: rclk and wclk of each register file within
+       0.6 ps); signoff slack
+   * - DR-21
+     - the tree stage hangs each SRAM on a copy of the nearest register
+       leaf buffer; below a gate there is no register leaf, and a leaf copy
+       followed by an ICGx1 adds about 74 ps at FF with a clock slew over
+       the limit, against +3.43 ps of FF hold at wdata_in
+     - serious
+     - the gate takes the leaf copy's place: fed from the leaf's input net,
+       beside its SRAM, ICGx8DC; hold at FF padded on the product branch
+       into the add, and no repair buffer in the loop
+       (``flow/cts.tcl``, ``flow/stage_setup.tcl``)
+     - run 17: hold at FF and clock slew at the SRAM pins after the tree
+       and at sign-off; the loop hold-buffer count in each stage summary
+   * - DR-22
+     - the workload average hides the accumulate power: every lane reads
+       and writes every accumulate cycle, so gating saves only the subband
+       SRAMs' share there (about 13 mW)
+     - serious
+     - own power over an accumulate and an idle window beside the sign-off
+       figure; the chip's budget is taken from the accumulate figure, with
+       the static drop computed at that power too
+     - run 17: the power table by window and the drop at the accumulate
+       power (``power-windows``, ``ir-drop``)
+   * - DR-23
+     - a new tree with new gates moves the insertion that the chip balances
+       to, which an unchanged abstract and pin file do not show
+     - serious
+     - mean insertion held within 10 ps of release 1.1's at SS and FF;
+       the new timing models read against release 1.1's
+     - run 17: the models' clock tree paths and port figures, release 1.1
+       against 1.2 (``scripts/compare_views.py``), and the sign-off's mean
+       clock arrivals

@@ -396,6 +396,28 @@ new gate therefore changes the base layers, and that change should add a
 spare-cell set by the register block, the sequencer, the beam, delay and
 quantizer control, and along the lane strips.
 
+Changes from release 1.1 to release 1.2
+---------------------------------------
+
+Release 1.2 is a new layout (run 17). The abstract (csie.lef) and pin file
+are byte-identical to release 1.1's; the timing models are new. Read with
+``scripts/read_views.tcl`` against release 1.1's models: clk insertion 226.1
+to 298.1 ps at SS (was 226.5 to 281.3) and 144.0 to 180.4 ps at FF (144.4 to
+178.8); axi_clk 232.8 to 247.8 ps at SS (240.3 to 253.8) and 146.1 to 156.7
+at FF (149.6 to 157.6); clock pin loads clk 2.86 fF (2.64) and axi_clk 4.10
+fF (3.18) at SS. Worst stream input setup slack at SS 58.9 ps (85.0), stream
+output 125.4 ps (149.2), AXI inputs 411.5 ps (332.6); every port figure
+still meets its budget. The mean register clock arrival, the reference of
+the port budgets, moved by at most 4.8 ps at SS and FF.
+
+Power for the chip's budget (TT, SRAMs as Liberty power plus the specified
+figures): 168.5 mW in accumulate, the figure to budget; 44.2 mW idle with
+clocks running; 88.5 mW averaged over the workload run. The sign-off's
+static drop at the workload power is 1.37% on VDD and 1.38% on VSS; the
+drop at the accumulate power was not computed. Each SRAM's clock now stops
+in cycles without an access and in reset, and runs in scan shift. Release
+1.2 adds no spare cells.
+
 Chip-level simulation
 ---------------------
 

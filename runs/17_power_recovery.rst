@@ -145,3 +145,78 @@ accumulate, and the AXI side 0.02 mW, and the lane pipeline registers and
 the broadcast register are already behind clock gates. No further gate was
 added: the largest of these, the engines in accumulate, would save at most
 2.1 mW minus the gates' own power.
+
+Part 2: the layout of release 1.2 and its sign-off
+--------------------------------------------------
+
+RTL change: commit 5a8e2a1. Layout: a new implementation of the corrected
+RTL (78,777 synthesized cells) on the floorplan of release 1.1; the abstract
+and pin file came out byte-identical and pass ``rebuilt``. The tree stage
+puts each SRAM's gate (ICGx8DC_ASAP7_75t_L) in the place of a leaf buffer,
+fed from the input net of the nearest leaf; hold into the register files'
+write data is padded on the product branch (860 pads after the tree, 7 at
+global route, 6 in the ECO stage), and the stage summaries count 0 repair
+buffers in the accumulate loops. A leakage-recovery stage
+(``flow/recover_leakage.tcl``) swapped 12,608 cells in place (3,727 SLVT to
+LVT, 6,841 LVT to RVT, 2,040 SLVT to RVT) with a 10 ps setup margin at SS;
+SLVT fell from 9.2% to 3.3% of the standard cells and the timer's SS leakage
+from 1.129 to 0.816 mW. A first try with a 5 ps margin left +2.7 ps at SS in
+the sign-off's timing, so the margin was raised.
+
+Run 17 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit
+16b695e with an empty build folder beside the locked limits: ``SIGNOFF PASS
+csie: 29 passed`` and every own check passed, 3,571 s. The release run
+``signoff run signoff/csie.toml --release -j 8`` on the same build ended
+``SIGNOFF PASS csie: 30 passed; not applicable: frozen, antenna, levels,
+faults`` after 2,414 s.
+
+=====================================  ==============  ==============
+figure                                 release 1.1     release 1.2
+=====================================  ==============  ==============
+power_mw, workload at TT (sign-off)    160.8           88.5
+  internal / switching / leakage       115.9/8.6/2.27  44.2/8.2/2.16
+  SRAMs (macro)                        138.3           66.8
+own accumulate window                  182.9           168.5 (-14.4)
+own idle window                        146.2           44.2 (-69.8%)
+  standard cells, accumulate / idle    43.9 / 8.4     42.8 / 7.9
+  SRAM Liberty, accumulate / idle      105.1 / 103.8  91.8 / 2.3
+leakage, standard cells, TT            0.1848          0.0904 (-51%)
+leakage, standard cells, SS 100 C      1.3831          0.8171 (-41%)
+SLVT / LVT / RVT share                 14.6/27.1/58.2  3.3/27.8/68.9
+SRAM clock rises without access        2,817,360       0
+setup, func, SS / TT / FF (ps)         +7.0/+120/+162  +5.4/+118/+174
+hold, func, SS / FF (ps)               +9.5 / +3.43    +21.4 / +2.82
+mean clk arrival SS / FF (ps)          268.7 / 171.0   263.9 / 166.7
+mean axi_clk arrival SS / FF (ps)      265.2 / 162.1   263.9 / 162.1
+model clk insertion SS (ps)            226.5 to 281.3  226.1 to 298.1
+model clk insertion FF (ps)            144.4 to 178.8  144.0 to 180.4
+model axi_clk insertion SS (ps)        240.3 to 253.8  232.8 to 247.8
+model axi_clk insertion FF (ps)        149.6 to 157.6  146.1 to 156.7
+clock slew at TT (ps)                  27.8            26.4
+static drop VDD / VSS (sign-off)       2.13% / 2.29%   1.37% / 1.38%
+synthesized cells                      79,124          78,777
+signal wire (um)                       885,464         859,610
+coverage lines / branches              99.3% / 98.5%   99.3% / 98.5%
+mutants                                29/30, 20/20    29/30, 20/20
+=====================================  ==============  ==============
+
+Own figures: ``make power-windows``, ``make leakage`` and ``make
+sram-clocks`` on ``build/pnr`` of the working build, which equals run 17's
+(the clone rebuilt byte-identical views). SRAM clock pins
+(``sram-clock-timing``): register-file pins 262 to 283 ps at SS with 62 to
+64 ps slew, 151 to 165 ps at FF with about 31 ps; rclk and wclk of each
+register file within 0.6 ps; every gate enable meets setup by 70 ps or more
+and hold by 84 ps or more at SS and FF. The gating mutants (8, in
+``tests/power/gate_mutants``) are all caught, 4 by the bench and 4 by the
+SRAM clock-pin check; the sign-off's own draw held no gating mutant.
+
+Not met or not done:
+
+- The timing model's latest clk insertion at SS rose by 16.9 ps (281.3 to
+  298.1 ps), over the 10 ps asked for; the mean arrivals moved by at most
+  4.8 ps, and the latest register in the timer is the same as in release
+  1.1 within 0.3 ps, so the cause in the model was not found. One attempt.
+- The static drop at the accumulate power was not computed; the sign-off's
+  drop is at the workload average.
+- No spare cells were added.
+- The idle window has AXI reads in it (see part 1).
