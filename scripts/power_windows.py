@@ -479,8 +479,12 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=3600)
     arguments = parser.parse_args()
+    # the timer runs in each window's folder, so every path is made absolute
+    arguments.netlist = str(Path(arguments.netlist).resolve())
+    arguments.spef = str(Path(arguments.spef).resolve())
+    arguments.platform = str(Path(arguments.platform).resolve())
 
-    out = Path(arguments.out)
+    out = Path(arguments.out).resolve()
     build = out / "build"
     build.mkdir(parents=True, exist_ok=True)
     times = []
