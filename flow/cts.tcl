@@ -138,12 +138,32 @@ proc buffer_input {inst} {
   error "cts: [$inst getName] has no input"
 }
 
-# Each gate takes the place of a leaf buffer: it is fed from the input net of the leaf nearest its memory, sits
-# beside the memory's clock pin and has a leaf's drive, so the memory clock keeps step with the registers.
+# Each gate takes the place of a leaf buffer: it sits beside the memory's clock pin, has a leaf's drive, and is fed
+# from the input net of a leaf near its memory, so the memory clock keeps step with the registers. The nearest leaf
+# alone put a register file's gate on a net that the tree reaches late, shared with a second gate 82 um away, and
+# its clock pins became the block's latest clk sinks, 17 ps after the latest of release 1.1 (run 18). So each gate
+# tries the nearest leaf and the leaves within memory_feed_window of it whose input the clock reaches first, and
+# keeps the one whose output it then reaches first at the slow corner; no leaf net feeds two gates.
+set memory_feed_window 20
+set memory_feed_trials 4
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set gate_master [[ord::get_db] findMaster $memory_gate_master]
 if {$gate_master eq "NULL"} {
   error "cts: no master $memory_gate_master"
+}
+set gate_outputs [dict create]
+set gate_insts [lmap entry $memory_gate_roots {lindex $entry 0}]
+foreach cell [get_cells -hierarchical *] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst in $gate_insts} {
+    dict set gate_outputs [$inst getName] [get_pins -of_objects $cell -filter {direction==output}]
+  }
+}
+if {[dict size $gate_outputs] != [llength $memory_gate_roots]} {
+  error "cts: [dict size $gate_outputs] of [llength $memory_gate_roots] memory gates found in the timer"
+}
+proc slow_rise {pin} {
+  return [get_property $pin arrival_max_rise]
 }
 foreach entry $memory_gate_roots {
   lassign $entry gate root
@@ -154,25 +174,58 @@ foreach entry $memory_gate_roots {
     }
   }
   lassign [centre_of [[lindex $pins 0] getBBox]] x y
-  set nearest ""
-  set nearest_distance -1
-  foreach leaf [leaf_buffers $root] {
-    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$nearest_distance < 0 || $distance < $nearest_distance} {
-      set nearest $leaf
-      set nearest_distance $distance
-    }
-  }
-  if {$nearest eq ""} {
-    error "cts: no leaf buffer below [$root getName]"
-  }
   $gate swapMaster $gate_master
-  [$gate findITerm CLK] connect [[buffer_input $nearest] getNet]
   $gate setLocation [expr {int($x)}] [expr {int($y)}]
   $gate setPlacementStatus PLACED
-  puts [format "cts: [$gate getName] beside [[[lindex $pins 0] getInst] getName], fed beside [$nearest getName], %.1f um" \
-    [expr {double($nearest_distance) / $dbu}]]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set fed_nets {}
+foreach entry $memory_gate_roots {
+  lassign $entry gate root
+  lassign [centre_of [$gate getBBox]] x y
+  set leaves {}
+  foreach leaf [leaf_buffers $root] {
+    set net [[buffer_input $leaf] getNet]
+    if {[$net getName] in $fed_nets} {
+      continue
+    }
+    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+    set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
+    lappend leaves [list $leaf $distance [slow_rise [get_pins [$leaf getName]/A]]]
+  }
+  if {[llength $leaves] == 0} {
+    error "cts: no free leaf buffer below [$root getName]"
+  }
+  set nearest [lindex [lsort -real -index 1 $leaves] 0]
+  set near {}
+  foreach leaf $leaves {
+    if {[lindex $leaf 1] <= [lindex $nearest 1] + $memory_feed_window && $leaf ne $nearest} {
+      lappend near $leaf
+    }
+  }
+  set trials [concat [list $nearest] [lrange [lsort -real -index 2 $near] 0 [expr {$memory_feed_trials - 1}]]]
+  set output [dict get $gate_outputs [$gate getName]]
+  set best ""
+  foreach trial $trials {
+    lassign $trial leaf distance
+    [$gate findITerm CLK] connect [[buffer_input $leaf] getNet]
+    estimate_parasitics -placement
+    set arrival [slow_rise $output]
+    [$gate findITerm CLK] disconnect
+    puts [format "cts: [$gate getName] tried beside [$leaf getName], %.1f um, output at %.1f ps" $distance $arrival]
+    if {$best eq "" || $arrival < [lindex $best 3] - 0.05
+        || abs($arrival - [lindex $best 3]) <= 0.05 && $distance < [lindex $best 1]} {
+      set best [list $leaf $distance [lindex $trial 2] $arrival]
+    }
+  }
+  lassign $best leaf distance input_arrival arrival
+  set net [[buffer_input $leaf] getNet]
+  [$gate findITerm CLK] connect $net
+  lappend fed_nets [$net getName]
+  estimate_parasitics -placement
+  puts [format "cts: [$gate getName] fed beside [$leaf getName], %.1f um (nearest leaf %.1f um), output at %.1f ps" \
+    $distance [lindex $nearest 1] $arrival]
 }
 global_connect
 detailed_placement

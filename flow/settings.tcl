@@ -65,7 +65,9 @@ set accumulator_width 8.1
 
 # hold pads on the branch into the accumulate add, and the memory clock gates
 set branch_pad_master BUFx2_ASAP7_75t_R
-set memory_gate_master ICGx8DC_ASAP7_75t_L
+# The memory gates are in SLVT: in LVT the gate took 54 to 57 ps from its clock input to a register file's two clock
+# pins at SS, against 52 ps for the leaf buffer whose place it takes, and 44 to 47 ps in SLVT (run 18).
+set memory_gate_master ICGx8DC_ASAP7_75t_SL
 
 # pins
 set pin_layers {M5 M7}
