@@ -124,6 +124,29 @@ ir-drop-selftest:
 	    grep "^power\|load current\|static drop\|PASS\|FAIL" $(CHECK_OUT)/ir_selftest/ir_drop_selftest.log; \
 	    test $$status -eq 1 && grep -qx "FAIL ir drop" $(CHECK_OUT)/ir_selftest/ir_drop_selftest.log
 
+# the static drop at the accumulate window's power, the figure that the integration notes give the chip as the
+# block's budget: the window's table from make power-windows on the released layout, each SRAM at the specified
+# figure plus its Liberty power of the window, as the sign-off power counts it; judged on the same 2.5% limit
+IR_ACCUMULATE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF_FILE=$(CHECK_PNR)/final.def MACRO_LIBERTY=1 \
+                    POWER_FILE=$(CHECK_OUT)/power/accumulate/instances.tsv
+.PHONY: ir-drop-accumulate ir-drop-accumulate-selftest
+ir-drop-accumulate:
+	mkdir -p $(CHECK_OUT)/ir_accumulate
+	$(IR_ACCUMULATE_ENV) OUT_DIR=$(CHECK_OUT)/ir_accumulate openroad -no_init -no_splash -threads $(CHECK_THREADS) \
+	    -exit scripts/ir_drop.tcl > $(CHECK_OUT)/ir_accumulate/ir_drop.log 2>&1; status=$$?; \
+	    grep "^power\|load current\|static drop\|PASS\|FAIL" $(CHECK_OUT)/ir_accumulate/ir_drop.log; exit $$status
+
+# a window table short of one standard cell cannot be judged
+ir-drop-accumulate-selftest:
+	mkdir -p $(CHECK_OUT)/ir_accumulate_selftest
+	awk -F'\t' 'NR == 1 || !($$2 ~ /^INV/ && !done++)' $(CHECK_OUT)/power/accumulate/instances.tsv \
+	    > $(CHECK_OUT)/ir_accumulate_selftest/short.tsv
+	$(IR_ACCUMULATE_ENV) POWER_FILE=$(CHECK_OUT)/ir_accumulate_selftest/short.tsv \
+	    OUT_DIR=$(CHECK_OUT)/ir_accumulate_selftest openroad -no_init -no_splash -threads $(CHECK_THREADS) \
+	    -exit scripts/ir_drop.tcl > $(CHECK_OUT)/ir_accumulate_selftest/ir_drop.log 2>&1; status=$$?; \
+	    grep "FAIL" $(CHECK_OUT)/ir_accumulate_selftest/ir_drop.log; \
+	    test $$status -eq 2 && grep -q "^FAIL ir drop cannot run: .* lists" $(CHECK_OUT)/ir_accumulate_selftest/ir_drop.log
+
 # latency, slew and skew of every SRAM clock pin, and the slack of each gate's enable, at SS and FF, one corner a
 # session on the released layout; a report, not judged
 .PHONY: sram-clock-timing

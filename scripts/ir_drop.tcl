@@ -1,4 +1,5 @@
-# static IR drop of the routed layout at the workload's power, with the specification's SRAM powers
+# static IR drop of the routed layout at the power of a table (the sign-off's workload, or a simulated window), with
+# the specification's SRAM powers
 
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(DEF_FILE)
@@ -110,9 +111,17 @@ close $stream
 if {$count == 0} {
   cannot_run "no instance power read"
 }
+# The sign-off's table lists every instance of the layout; a table of a simulated window comes from the netlist,
+# which has no filler or tap cells. Those have no power, so either count is complete, and any other is not.
 set insts [llength [$block getInsts]]
-if {$rows != $insts} {
-  cannot_run "$power_file lists $rows instances and the layout holds $insts"
+set physical 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
+    incr physical
+  }
+}
+if {$rows != $insts && $rows != $insts - $physical} {
+  cannot_run "$power_file lists $rows instances and the layout holds $insts, $physical of them filler and tap cells"
 }
 puts [format "power %.2f mW over %d instances" [expr {$total * 1e3}] $count]
 
