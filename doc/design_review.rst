@@ -11,7 +11,7 @@ already met by the floorplan of DR-14. DR-18 and DR-19 are findings after
 release 1.0: DR-18 is fixed in release 1.1 by a metal-only ECO on the
 released layout. DR-20 to DR-23 are findings on the plan of release 1.2, the
 gating of the SRAM clocks and the recovery of leakage, fixed in its new
-layout (run 17). Test names are runs of the testbench (``+test=NAME``)
+layout (run 17, whose tree was changed in run 18 for DR-23). Test names are runs of the testbench (``+test=NAME``)
 or checks of the model (``model/check_model.py``) and of the flow.
 
 .. list-table::
@@ -192,12 +192,15 @@ or checks of the model (``model/check_model.py``) and of the flow.
        followed by an ICGx1 adds about 74 ps at FF with a clock slew over
        the limit, against +3.43 ps of FF hold at wdata_in
      - serious
-     - the gate takes the leaf copy's place: fed from the leaf's input net,
-       beside its SRAM, ICGx8DC; hold at FF padded on the product branch
-       into the add, and no repair buffer in the loop
-       (``flow/cts.tcl``, ``flow/stage_setup.tcl``)
-     - run 17: hold at FF and clock slew at the SRAM pins after the tree
-       and at sign-off; the loop hold-buffer count in each stage summary
+     - the gate takes the leaf copy's place: fed from the input net of a
+       leaf near its SRAM (of the nearest and the four earliest within
+       20 um of it, the one that gives the earliest gate output; no net
+       feeds two gates), beside its SRAM, ICGx8DC in SLVT; hold at FF
+       padded on the product branch into the add, and no repair buffer in
+       the loop (``flow/cts.tcl``, ``flow/stage_setup.tcl``)
+     - run 17, and run 18 for the layout of the release: hold at FF and
+       clock slew at the SRAM pins after the tree and at sign-off; the
+       loop hold-buffer count in each stage summary
    * - DR-22
      - the workload average hides the accumulate power: every lane reads
        and writes every accumulate cycle, so gating saves only the subband
@@ -206,14 +209,19 @@ or checks of the model (``model/check_model.py``) and of the flow.
      - own power over an accumulate and an idle window beside the sign-off
        figure; the chip's budget is taken from the accumulate figure, with
        the static drop computed at that power too
-     - run 17: the power table by window and the drop at the accumulate
-       power (``power-windows``, ``ir-drop``)
+     - run 18: the power table by window (``power-windows``) and the
+       drop at the accumulate power (``ir-drop-accumulate``: 2.12% VDD,
+       2.28% VSS); run 17 had left the drop at the accumulate power
+       uncomputed
    * - DR-23
      - a new tree with new gates moves the insertion that the chip balances
        to, which an unchanged abstract and pin file do not show
      - serious
      - mean insertion held within 10 ps of release 1.1's at SS and FF;
        the new timing models read against release 1.1's
-     - run 17: the models' clock tree paths and port figures, release 1.1
-       against 1.2 (``scripts/compare_views.py``), and the sign-off's mean
-       clock arrivals
+     - run 18: the models' clock tree paths and port figures, release 1.1
+       against 1.2 (``scripts/compare_views.py``, ``scripts/read_views.tcl``),
+       and the sign-off's mean clock arrivals; run 17's layout missed by
+       16.9 ps at SS (its latest clk sinks, a register file's clock pins,
+       were fed from a late leaf net through an LVT gate), run 18 holds every
+       clock tree path within 10 ps

@@ -40,15 +40,16 @@ count from the mean clock arrival at the block's registers, not from the
 clock pins, so the chip's tree must clock the neighbouring registers at the
 time the block's tree clocks its own. The timing models give the insertion
 of each tree as its clock tree path, against the transition at the pin. For
-a rising edge at 0 ps input transition the models of run 14 (release 1.0)
-and run 16 (release 1.1) give:
+a rising edge at 0 ps input transition the models give:
 
-========  =================  =================
-clock     SS                 FF
-========  =================  =================
-clk       226.5 to 281.3 ps  144.4 to 178.8 ps
-axi_clk   240.3 to 253.8 ps  149.6 to 157.6 ps
-========  =================  =================
+===========================  ========  =================  =================
+release (run)                clock     SS                 FF
+===========================  ========  =================  =================
+1.0 (run 14), 1.1 (run 16)   clk       226.5 to 281.3 ps  144.4 to 178.8 ps
+1.0 (run 14), 1.1 (run 16)   axi_clk   240.3 to 253.8 ps  149.6 to 157.6 ps
+1.2 (run 18)                 clk       227.8 to 279.8 ps  144.0 to 174.4 ps
+1.2 (run 18)                 axi_clk   233.1 to 247.7 ps  146.4 to 156.3 ps
+===========================  ========  =================  =================
 
 Resets
 ------
@@ -399,24 +400,45 @@ quantizer control, and along the lane strips.
 Changes from release 1.1 to release 1.2
 ---------------------------------------
 
-Release 1.2 is a new layout (run 17). The abstract (csie.lef) and pin file
-are byte-identical to release 1.1's; the timing models are new. Read with
-``scripts/read_views.tcl`` against release 1.1's models: clk insertion 226.1
-to 298.1 ps at SS (was 226.5 to 281.3) and 144.0 to 180.4 ps at FF (144.4 to
-178.8); axi_clk 232.8 to 247.8 ps at SS (240.3 to 253.8) and 146.1 to 156.7
-at FF (149.6 to 157.6); clock pin loads clk 2.86 fF (2.64) and axi_clk 4.10
-fF (3.18) at SS. Worst stream input setup slack at SS 58.9 ps (85.0), stream
-output 125.4 ps (149.2), AXI inputs 411.5 ps (332.6); every port figure
-still meets its budget. The mean register clock arrival, the reference of
-the port budgets, moved by at most 4.8 ps at SS and FF.
+Release 1.2 is a new layout (run 18; run 17's first layout of release 1.2
+is superseded). The abstract (csie.lef) and pin file are byte-identical to
+release 1.1's; the timing models are new. Read with
+``scripts/read_views.tcl`` against release 1.1's models (rising edge, 0 ps
+input transition): clk insertion 227.8 to 279.8 ps at SS (was 226.5 to
+281.3) and 144.0 to 174.4 ps at FF (144.4 to 178.8); axi_clk 233.1 to 247.7
+ps at SS (240.3 to 253.8) and 146.4 to 156.3 ps at FF (149.6 to 157.6).
+Every clock tree path of both models, rise and fall, lies within 10 ps of
+release 1.1's; the largest move is axi_clk's earliest falling insertion at
+SS, 9.4 ps earlier. Clock pin loads at SS: clk 2.87 fF (2.64), axi_clk 4.00
+fF (3.18). Port figures at SS, worst slack against the budgets: stream
+inputs 52.7 ps (85.0), stream outputs 92.9 ps (149.2), AXI inputs 394.3 ps
+(332.6), AXI outputs 420.8 ps (410.3); hold at the stream inputs 103.8 ps
+(95.8) and the AXI inputs 80.8 ps (69.7). At FF: stream inputs 214.2 ps
+(228.3), stream outputs 259.1 ps (286.9), hold at the stream inputs 42.2 ps
+(43.0) and AXI inputs 32.0 ps (23.8). Every port figure still meets its
+budget. The mean register clock arrival, the reference of the port budgets,
+moved by at most 5.3 ps: clk 263.4 ps at SS and 166.0 ps at FF (268.7 and
+171.0), axi_clk 262.2 and 160.9 ps (265.2 and 162.1), from the sign-off of
+run 18 (``runs/18_release_1_2.rst``).
 
 Power for the chip's budget (TT, SRAMs as Liberty power plus the specified
-figures): 168.5 mW in accumulate, the figure to budget; 44.2 mW idle with
-clocks running; 88.5 mW averaged over the workload run. The sign-off's
-static drop at the workload power is 1.37% on VDD and 1.38% on VSS; the
-drop at the accumulate power was not computed. Each SRAM's clock now stops
-in cycles without an access and in reset, and runs in scan shift. Release
-1.2 adds no spare cells.
+figures, run 18): 168.5 mW in accumulate, the figure to budget; 44.2 mW
+idle with clocks running; 88.5 mW averaged over the workload run (the
+sign-off's figure). Static drop at the workload power (the sign-off's,
+run 18): 1.50% on VDD and 1.53% on VSS, both worst at a clock leaf buffer
+(clkbuf_leaf_27_clk).
+At the accumulate power (``make ir-drop-accumulate``, the project's own
+grid analysis, which read 1.47% and 1.51% at the workload power where the
+sign-off read 1.50% and 1.53%): 2.12% on VDD and 2.28% on VSS, within the 2.5%
+share. Each SRAM's clock now stops in cycles without an access and in
+reset, and runs in scan shift.
+
+Spare cells: release 1.2 adds none. A trial with 17 sets of 14 spare gates
+(by the register block, the sequencer, the beam, delay and quantizer
+engines and each lane) changed the placement so that the clock trees came
+out 7 to 12 ps earlier, which put clk's insertion outside the 10 ps that
+release 1.2 keeps to release 1.1's (run 18). A later fix that needs a new
+gate therefore still changes the base layers.
 
 Chip-level simulation
 ---------------------

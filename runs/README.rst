@@ -4,7 +4,7 @@ Layout runs
 Each run that decided something about the floorplan or the placement has a record here. The table
 ``runs.csv`` holds the main figures of every run, and ``csie_placed.png`` is the placed layout of
 runs 14 and 15, drawn from its DEF by ``make picture`` (``flow/picture.tcl``). Cell area is that of the standard cells without taps.
-``csie_routed.png`` is the final layout of run 16, the ECO layout of release 1.1, written by ``make picture-routed``
+``csie_routed.png`` is the final layout of run 18, the layout of release 1.2, written by ``make picture-routed``
 (``flow/picture_routed.tcl``) from its DEF.
 
 =======================  ======================================================================
@@ -22,6 +22,8 @@ record                   subject
 14_power_and_drop        run 14, power and static drop judged by the sign-off, compared with the own estimate
 15_release               run 15, make signoff and the release run from a clean clone, SIGNOFF PASS, release 1.0
 16_release_1_1           run 16, metal-only functional ECO on the layout of release 1.0, SIGNOFF PASS, release 1.1
+17_power_recovery        run 17, SRAM clock gating and leakage recovery on a new layout, SIGNOFF PASS
+18_release_1_2           run 18, SRAM gate feeds chosen by arrival, clock insertion restored, SIGNOFF PASS, release 1.2
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from

@@ -31,3 +31,4 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 15_release,79840,sign-off,7.0,0.0,3.4,0,0,68.1,14764.0
 16_release_1_1,79840,sign-off,7.0,0.0,3.4,0,0,68.1,14764.0
 17_power_recovery,78777,sign-off,5.4,0.0,2.8,0,0,68.0,14771.0
+18_release_1_2,78777,sign-off,4.9,0.0,2.6,0,0,68.1,14777.6
