@@ -140,10 +140,11 @@ proc buffer_input {inst} {
 
 # Each gate takes the place of a leaf buffer: it sits beside the memory's clock pin, has a leaf's drive, and is fed
 # from the input net of a leaf near its memory, so the memory clock keeps step with the registers. The nearest leaf
-# alone put a register file's gate on a net that the tree reaches late, shared with a second gate 82 um away, and
-# its clock pins became the block's latest clk sinks, 17 ps after the latest of release 1.1 (run 18). So each gate
-# tries the nearest leaf and the leaves within memory_feed_window of it whose input the clock reaches first, and
-# keeps the one whose output it then reaches first at the slow corner; no leaf net feeds two gates.
+# alone put a register file's gate on a net that the tree reaches late and that also fed a subband RAM's gate 64 um
+# from its leaf, and the file's clock pins became the block's latest clk sinks, 17 ps after the latest of release
+# 1.1 (run 18). So each gate tries the nearest leaf and the leaves within memory_feed_window of it whose input the
+# clock reaches first, and keeps the one whose output it then reaches first at the slow corner; no leaf net feeds
+# two gates.
 set memory_feed_window 20
 set memory_feed_trials 4
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
