@@ -26,7 +26,7 @@ set parameters {}
 foreach assignment $::env(SYNTH_PARAMETERS) {
     lappend parameters -parameter $assignment
 }
-read_rtl -top csie {*}$parameters {*}$::env(SYNTH_RTL)
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_RTL)
 
 # optimised flat, then grouped by module so that every cell name carries its unit
 set_keep_hierarchy -all -across
@@ -56,5 +56,5 @@ report_checks -path_count 20 > $out/timing.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_check_types > $out/electrical.txt
 
-write_netlist -flat -paths $out/csie.v
+write_netlist -flat -paths $out/$::env(SYNTH_TOP).v
 write_reference -findings $out/equiv/findings.txt $out/equiv/in/ref.v

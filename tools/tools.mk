@@ -7,18 +7,18 @@ EQCHECK ?= eqcheck
 SYNTH_THREADS := 8
 SYNTH_LEAK_PRICE ?= 0.05
 SYNTH_INPUTS := $(RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk scripts/cell_count.py
-SYNTH_SETTINGS = "$(shell $(GATESYN) --version)" PLATFORM_DIR=$(PLATFORM_DIR) LANES=$(LANES) \
+SYNTH_SETTINGS = "$(shell $(GATESYN) --version)" PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) LANES=$(LANES) \
                   LEAK_PRICE=$(SYNTH_LEAK_PRICE)
 
-$(BUILD)/synth/csie.v: $(BUILD)/synth.sha
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth.sha
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
-	SYNTH_OUT=$(BUILD)/synth SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_OUT=$(BUILD)/synth SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(SDC_FUNC) SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_PARAMETERS="$(if $(LANES),LANES=$(LANES))" SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(GATESYN) tools/synth.tcl > $(BUILD)/synth/log.txt 2>&1 || { tail -n 30 $(BUILD)/synth/log.txt; exit 1; }
 	grep -h "FLOW-040\|PROOF-001" $(BUILD)/synth/log.txt
-	cp $@ $(BUILD)/synth/equiv/in/csie.v
-	python3 scripts/cell_count.py $@ --top csie $(RTL) > $(BUILD)/synth/cells.txt
+	cp $@ $(BUILD)/synth/equiv/in/$(TOP).v
+	python3 scripts/cell_count.py $@ --top $(TOP) $(RTL) > $(BUILD)/synth/cells.txt
 	head -n 8 $(BUILD)/synth/cells.txt
 
 # lint on the rtl, with port-only models of the kit cells it instantiates and the bench's macro models
@@ -27,7 +27,7 @@ LINT_LIBS := $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220
 define run-lint
 mkdir -p $(BUILD)/lint
 python3 scripts/liberty_stubs.py $(addprefix --lib ,$(LINT_LIBS)) $(RTL) > $(BUILD)/lint/cells.v
-$(GATESYN) lint --top csie --rules chip --empty-blackboxes $(addprefix --ours ,$(BUILD)/lint/cells.v $(wildcard tb/macros/*.v)) $(RTL)
+$(GATESYN) lint --top $(TOP) --rules chip --empty-blackboxes $(addprefix --ours ,$(BUILD)/lint/cells.v $(wildcard tb/macros/*.v)) $(RTL)
 endef
 
 comma := ,
@@ -42,9 +42,9 @@ EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(addprefix $(PLATFORM_DIR)/li
 define run-equiv
 { echo "input_paths:"; \
   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-  echo "  - ['in/csie.v', 'in/ref.v.boxes']"; \
-  echo "verilog_design1_top: 'csie'"; \
-  echo "verilog_design2_top: 'csie'"; \
+  echo "  - ['in/$(TOP).v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
   echo "mode: replace"; \
   echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/findings.txt && echo dont_care || echo free)"; \
@@ -88,21 +88,21 @@ test -f $(1) || { echo "$(1) is missing: run the layout flow first"; exit 1; }
 rm -rf $(2)
 mkdir -p $(2)/in
 
-$(GATESYN) ref --top csie $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --threads $(EQUIV_FINAL_THREADS) \
+$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out --threads $(EQUIV_FINAL_THREADS) \
     -o $(2)/in/ref.v --findings $(2)/findings.txt $(RTL) > $(2)/ref_log.txt 2>&1 || { tail -n 20 $(2)/ref_log.txt; exit 1; }
 
 python3 scripts/clone_pairs.py $(1) --report $(CLONE_REPORT) -o $(2)/clones.txt --merged $(2)/merged.v
-$(call drop-scan-out,$(2)/merged.v,$(2)/in/csie.v)
+$(call drop-scan-out,$(2)/merged.v,$(2)/in/$(TOP).v)
 
 $(if $(EQUIV_FINAL_GOLDEN),$(call drop-scan-out,$(EQUIV_FINAL_GOLDEN),$(2)/in/golden.v))
 $(if $(EQUIV_FINAL_GOLDEN),,cp -r $(EQUIV_HINTS)/equiv/in/stages $(2)/in/stages)
-$(if $(EQUIV_FINAL_GOLDEN),,cp $(EQUIV_HINTS)/csie.v $(2)/in/stages/synthesized.v)
+$(if $(EQUIV_FINAL_GOLDEN),,cp $(EQUIV_HINTS)/$(TOP).v $(2)/in/stages/synthesized.v)
 
 { echo "input_paths:"; \
   echo "  - ['in/$(if $(EQUIV_FINAL_GOLDEN),golden,ref).v', 'in/ref.v.boxes']"; \
-  echo "  - ['in/csie.v', 'in/ref.v.boxes']"; \
-  echo "verilog_design1_top: 'csie'"; \
-  echo "verilog_design2_top: 'csie'"; \
+  echo "  - ['in/$(TOP).v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(TOP)'"; \
+  echo "verilog_design2_top: '$(TOP)'"; \
   echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))]"; \
   echo "mode: replace"; \
   echo "golden_x: $(if $(EQUIV_FINAL_GOLDEN),free,$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(2)/findings.txt && echo dont_care || echo free))"; \
