@@ -65,7 +65,12 @@ module csie_tb;
   logic [15:0] scan_in;
   logic [15:0] scan_out;
 
+  // the design under test: csie, or csie16 with CSIE_DUT_CSIE16 defined
+`ifdef CSIE_DUT_CSIE16
+  csie16 dut (
+`else
   csie dut (
+`endif
     .clk(clk),
     .axi_clk(axi_clk),
     .rst_n(rst_n),
