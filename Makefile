@@ -2,10 +2,15 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 BUILD ?= build
 
+# the macro: csie (12 lanes, release 1.2) or csie16 (16 lanes), whose top holds csie's RTL at LANES = 16; make
+# csie16-TARGET builds TARGET of csie16 in its own build folder
+TOP ?= csie
 # leave LANES empty for the rtl default
 LANES ?=
 
-RTL_FILES := $(sort $(wildcard rtl/*.sv))
+# the shared RTL, and the top of csie16 only in csie16
+OTHER_TOPS := rtl/csie16.sv
+RTL_FILES := $(sort $(filter-out $(OTHER_TOPS),$(wildcard rtl/*.sv)) $(filter rtl/$(TOP).sv,$(OTHER_TOPS)))
 RTL := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
 SDC_FUNC := constraints/func.sdc
 
@@ -24,7 +29,7 @@ include scripts/checks.mk
 
 .PHONY: synth lint bench early equiv clean model-check FORCE
 
-synth: $(BUILD)/synth/csie.v
+synth: $(BUILD)/synth/$(TOP).v
 
 # a stage reruns when the content of its inputs or its settings change, not their dates
 $(BUILD)/synth.sha: FORCE
@@ -34,12 +39,12 @@ lint:
 	$(run-lint)
 
 bench:
-	signoff run signoff/csie.toml --only lock,design,bench --out $(BUILD)/signoff-bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-bench
 
-early: $(BUILD)/synth/csie.v
-	signoff run signoff/csie.toml --early $(BUILD)/synth/csie.v --out $(BUILD)/signoff-early
+early: $(BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP).toml --early $(BUILD)/synth/$(TOP).v --out $(BUILD)/signoff-early
 
-equiv: $(BUILD)/synth/csie.v
+equiv: $(BUILD)/synth/$(TOP).v
 	$(run-equiv)
 
 clean:
@@ -54,10 +59,10 @@ model-check:
 # their checks
 CI_JOBS ?= 8
 
-.PHONY: ci ci-bench ci-equiv ci-mutant-proof
+.PHONY: ci ci-bench ci-bench-rtl ci-macro ci-equiv ci-mutant-proof
 
 ci-bench:
-	signoff run signoff/csie.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
 
 # the routed netlist's proof, and the clone check seen to fail on a damaged netlist
 ci-equiv:
@@ -68,4 +73,27 @@ ci-equiv:
 ci-mutant-proof:
 	$(MAKE) -f tests/mutant_proof/proof.mk BUILD=$(BUILD) mutant-proof mutant-proof-selftest
 
-ci: model-check lint ci-bench ci-mutant-proof synth equiv ci-flow own-checks-ci ci-equiv
+ci: model-check ci-bench ci-mutant-proof csie16-ci-bench-rtl
+	$(MAKE) -j 2 ci-macro csie16-ci-macro
+
+# one macro's sources, synthesis and proof, the early sign-off of its netlist, its layout through the stream with the
+# floorplan, scan and other own checks, and the routed netlist's proof
+ci-macro:
+	$(MAKE) lint
+	$(MAKE) synth
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) ci-flow
+	$(MAKE) check
+	$(MAKE) own-checks-ci
+	$(MAKE) ci-equiv
+
+# csie16's bench runs on the RTL; its mutants and coverage run with make csie16-ci-bench
+ci-bench-rtl:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD)/signoff-ci-rtl -j $(CI_JOBS)
+
+# csie16's targets, in its own build folder
+CSIE16_BUILD := $(BUILD)/csie16
+
+csie16-%:
+	$(MAKE) TOP=csie16 BUILD=$(CSIE16_BUILD) $*

@@ -249,8 +249,6 @@ if {[arrival_gap $first $second ss] > 0} {
   set early $second
   set late $first
 }
-set balance_buffer BUFx12f_ASAP7_75t_L
-set balance_tolerance 6.0
 set balance_index 0
 set gap [arrival_gap $early $late ss]
 while {$gap > $balance_tolerance} {

@@ -8,9 +8,10 @@ BASE_SRC := $(BUILD)/base_src
 ECO := $(BUILD)/eco
 RELEASE_PNR := $(PNR)
 PNR_SDC ?= $(SDC_FUNC)
-PNR_ENV = NETLIST=$(BUILD)/synth/csie.v SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_DIR) \
+PNR_ENV = TOP=$(TOP) NETLIST=$(BUILD)/synth/$(TOP).v SDC_FILE=$(PNR_SDC) RESULTS_DIR=$(PNR) PLATFORM_DIR=$(PLATFORM_DIR) \
           $(PNR_TOOL_ENV)
-PNR_COMMON := flow/settings.tcl
+# settings of every macro, and a macro's own besides csie's
+PNR_COMMON := flow/settings.tcl $(wildcard flow/settings_$(TOP).tcl)
 
 # each stage reads the database of the one before, and runs again when a script or input changes
 define pnr-stage
@@ -23,15 +24,15 @@ endef
 floorplan: $(PNR)/2_floorplan.odb
 place: $(PNR)/3_place.odb $(PNR)/reports/3_place_summary.txt
 
-$(PNR)/floorplan.sha: $(BUILD)/synth/csie.v FORCE
-	@scripts/stamp.sh $@ $(BUILD)/synth/csie.v $(PNR_SDC) $(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl \
-	    flow/macros.tcl flow/pdn.tcl flow/pins.tcl -- $(PNR_SETTINGS)
+$(PNR)/floorplan.sha: $(BUILD)/synth/$(TOP).v FORCE
+	@scripts/stamp.sh $@ $(BUILD)/synth/$(TOP).v $(PNR_SDC) $(PNR_COMMON) flow/floorplan.tcl flow/scan.tcl \
+	    flow/macros.tcl flow/lane_pairs.tcl flow/pdn.tcl flow/pins.tcl -- $(PNR_SETTINGS)
 
 $(PNR)/2_floorplan.odb: $(PNR)/floorplan.sha
 	$(call pnr-stage,flow/floorplan.tcl,2_floorplan)
 
 $(PNR)/global.sha: $(PNR)/2_floorplan.odb FORCE
-	@scripts/stamp.sh $@ $< $(PNR_COMMON) flow/place_global.tcl flow/scan.tcl flow/clone.tcl -- $(PNR_SETTINGS)
+	@scripts/stamp.sh $@ $< $(PNR_COMMON) flow/place_global.tcl flow/scan.tcl flow/clone.tcl flow/spares.tcl -- $(PNR_SETTINGS)
 
 $(PNR)/3_1_global.odb: $(PNR)/global.sha
 	$(call pnr-stage,flow/place_global.tcl,3_1_global)
@@ -63,9 +64,9 @@ early-place: $(PNR)/3_place.odb
 	signoff run signoff/csie.toml --early $(PNR)/3_place.def --out $(BUILD)/signoff-early-place
 
 picture: $(PNR)/3_place.odb flow/picture.tcl
-	DEF_FILE=$(PNR)/3_place.def IMAGE_FILE=$(PNR)/csie_placed_full.png QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(PNR)/3_place.def IMAGE_FILE=$(PNR)/$(TOP)_placed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture.tcl > $(PNR)/logs/picture.log 2>&1
-	convert $(PNR)/csie_placed_full.png -strip -resize 900x -colors 64 runs/csie_placed.png
+	convert $(PNR)/$(TOP)_placed_full.png -strip -resize 900x -colors 64 runs/$(TOP)_placed.png
 
 # stages behind placement, timed at the slow and fast corners with scan_en free
 FLOW_SDC := constraints/flow_pnr.sdc
@@ -141,13 +142,13 @@ GDS_CELLS := $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds)
 $(PNR)/final.gds: $(PNR)/final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py --def $(PNR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	    $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake(ram|regfile)_.*' \
-	    --top csie --out $@ > $(PNR)/logs/6_gds.log 2>&1 || { cat $(PNR)/logs/6_gds.log; exit 1; }
+	    --top $(TOP) --out $@ > $(PNR)/logs/6_gds.log 2>&1 || { cat $(PNR)/logs/6_gds.log; exit 1; }
 	cat $(PNR)/logs/6_gds.log
 
 picture-routed: $(RELEASE_PNR)/final.odb flow/picture_routed.tcl
-	DEF_FILE=$(RELEASE_PNR)/final.def IMAGE_FILE=$(RELEASE_PNR)/csie_routed_full.png QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(RELEASE_PNR)/final.def IMAGE_FILE=$(RELEASE_PNR)/$(TOP)_routed_full.png QT_QPA_PLATFORM=offscreen \
 	    openroad -exit flow/picture_routed.tcl > $(RELEASE_PNR)/logs/picture_routed.log 2>&1
-	convert $(RELEASE_PNR)/csie_routed_full.png -strip -resize 900x -colors 64 runs/csie_routed.png
+	convert $(RELEASE_PNR)/$(TOP)_routed_full.png -strip -resize 900x -colors 64 runs/$(TOP)_routed.png
 
 # Release 1.1 is a functional ECO on the routed layout of release 1.0, which is rebuilt from that commit's own
 # sources and must equal the layout signed off in run 15 byte for byte
@@ -206,12 +207,17 @@ handoff: $(RELEASE_PNR)/final.gds
 
 # the layout of release 1.2 through detailed routing, leakage recovery and the GDS, failing on a router violation
 # or a negative slack that signoff/pending does not list
+# csie's layout stays that of release 1.2: its rebuilt DEF must equal the released one byte for byte
+RELEASE_DEF_SHA256 := 61ff149fd7544b0f2fc07f33f1b8327c14246d03238ccc2792784b98c0111239
+
 ci-flow:
 	$(MAKE) synth
 	$(MAKE) gds
 	python3 scripts/flow_gate.py $(PNR)/reports/5_eco_summary.txt
 	python3 scripts/flow_gate.py $(PNR)/reports/6_final_summary.txt
 	python3 scripts/flow_gate.py --selftest-bad x > $(PNR)/logs/flow_gate_selftest.log; test $$? -eq 1
+	$(if $(filter csie,$(TOP)),echo "$(RELEASE_DEF_SHA256)  $(PNR)/final.def" | sha256sum -c - || \
+	    { echo "the rebuilt layout of csie differs from release 1.2"; exit 1; })
 
 # from a clean checkout to the layout and its views, then sign-off and the project's own checks, failing if any
 # fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv

@@ -14,6 +14,11 @@ proc snap_y {y} {
   return [expr {$::core_y + floor(($y - $::core_y) / 0.27 + 1e-6) * 0.27}]
 }
 
+# in pairs, the odd lane of each pair is mirrored with its pins east
+proc lane_pins_east {index} {
+  return [expr {$::lane_arrangement eq "pairs" && $index % 2 == 1}]
+}
+
 proc macro_index {inst} {
   if {![regexp {\[(\d+)\\?\]} [$inst getName] -> index]} {
     error "macros: no index in the name of [$inst getName]"
@@ -42,8 +47,14 @@ if {[lsort -integer [dict keys $subband_rams]] ne {0 1 2 3}} {
   error "macros: subband memories [dict keys $subband_rams], expected 0 to 3"
 }
 set lanes [dict size $lane_rams]
-if {$lanes != 2 * $lane_strips} {
+if {$lanes != $lane_count} {
+  error "macros: $lanes lane memories found, $lane_count lanes expected"
+}
+if {$lane_arrangement eq "strips" && $lanes != 2 * $lane_strips} {
   error "macros: $lanes lane memories for $lane_strips strips north and south"
+}
+if {$lane_arrangement eq "pairs" && $lanes != 4 * $lane_pairs} {
+  error "macros: $lanes lane memories for $lane_pairs pairs north and south"
 }
 
 # subband memories unturned in two columns a side, pin edge towards the centre
@@ -66,30 +77,34 @@ foreach index {0 1 2 3} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
 }
 
-# lane strips of each half run from the west subband memory to a channel short of the east one
-set strip_fields [dict create]
-foreach {half west_index east_index} {north 0 1 south 2 3} {
-  set field_x [expr {double([[[dict get $subband_rams $west_index] getBBox] xMax]) / $dbu}]
-  set field_right [expr {double([[[dict get $subband_rams $east_index] getBBox] xMin]) / $dbu - $subband_channel}]
-  dict set strip_fields $half [list $field_x [expr {($field_right - $field_x) / $lane_strips}]]
-}
-
-# lane memories at the outer end of their strips, pins west towards the accumulators
-dict for {index inst} $lane_rams {
-  set master [$inst getMaster]
-  set width [expr {double([$master getWidth]) / $dbu}]
-  set height [expr {double([$master getHeight]) / $dbu}]
-  set strip [expr {$index % $lane_strips}]
-  lassign [dict get $strip_fields [expr {$index < $lane_strips ? "north" : "south"}]] field_x strip_width
-  set x [snap_x [expr {$field_x + ($strip + 1) * $strip_width - $width}]]
-  if {$index < $lane_strips} {
-    set y [snap_y [expr {$core_top - $lane_band - $height}]]
-    set orientation R0
-  } else {
-    set y [snap_y [expr {$core_y + $lane_band + 0.27}]]
-    set orientation MX
+if {$lane_arrangement eq "strips"} {
+  # lane strips of each half run from the west subband memory to a channel short of the east one
+  set strip_fields [dict create]
+  foreach {half west_index east_index} {north 0 1 south 2 3} {
+    set field_x [expr {double([[[dict get $subband_rams $west_index] getBBox] xMax]) / $dbu}]
+    set field_right [expr {double([[[dict get $subband_rams $east_index] getBBox] xMin]) / $dbu - $subband_channel}]
+    dict set strip_fields $half [list $field_x [expr {($field_right - $field_x) / $lane_strips}]]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+
+  # lane memories at the outer end of their strips, pins west towards the accumulators
+  dict for {index inst} $lane_rams {
+    set master [$inst getMaster]
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set strip [expr {$index % $lane_strips}]
+    lassign [dict get $strip_fields [expr {$index < $lane_strips ? "north" : "south"}]] field_x strip_width
+    set x [snap_x [expr {$field_x + ($strip + 1) * $strip_width - $width}]]
+    if {$index < $lane_strips} {
+      set y [snap_y [expr {$core_top - $lane_band - $height}]]
+      set orientation R0
+    } else {
+      set y [snap_y [expr {$core_y + $lane_band + 0.27}]]
+      set orientation MX
+    }
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  }
+} else {
+  source $flow_dir/lane_pairs.tcl
 }
 
 # The memory pins lie off the routing grid when the macro sits on the site grid. Each memory moves by less than
@@ -171,8 +186,13 @@ foreach inst [$block getInsts] {
   }
   if {![dict exists $fences $index]} {
     set box [[dict get $lane_rams $index] getBBox]
-    set right [expr {[$box xMin] - round($macro_halo * $dbu)}]
-    set left [expr {$right - round($accumulator_width * $dbu)}]
+    if {[lane_pins_east $index]} {
+      set left [expr {[$box xMax] + round($macro_halo * $dbu)}]
+      set right [expr {$left + round($accumulator_width * $dbu)}]
+    } else {
+      set right [expr {[$box xMin] - round($macro_halo * $dbu)}]
+      set left [expr {$right - round($accumulator_width * $dbu)}]
+    }
     set region [odb::dbRegion_create $block accumulator_$index]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region $left [$box yMin] $right [$box yMax]
@@ -181,3 +201,6 @@ foreach inst [$block getInsts] {
   [dict get $fences $index] addInst $inst
 }
 puts "macros: [dict size $fences] accumulator fences"
+if {[dict size $fences] != $lane_count} {
+  error "macros: [dict size $fences] accumulator fences for $lane_count lanes"
+}

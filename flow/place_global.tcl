@@ -13,5 +13,10 @@ global_placement -density $place_density
 clone_registers $clone_register_patterns $clone_fanout_limit $reports_dir/clones.txt
 stitch_scan_chains $reports_dir/scan_chains.txt
 
+# spare gates, where the macro has them
+if {$spare_fraction > 0} {
+  source $flow_dir/spares.tcl
+}
+
 write_db $results_dir/3_1_global.odb
 write_def $results_dir/3_1_global.def

@@ -177,6 +177,24 @@ proc pin_instance {pin} {
   return $name
 }
 
+# A swap on the driver of a path cell's other input slows that cell's output slew, so with spare cells on the
+# layout the drivers of the side inputs are candidates too.
+proc side_input_drivers {cell beside_name} {
+  upvar $beside_name beside
+  foreach input [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set name [pin_instance $driver]
+      if {$name ne ""} {
+        dict set beside $name 1
+      }
+    }
+  }
+}
+
 # cells on a data path, and the other cells on the nets of the path
 proc path_cells {path_end} {
   set on_path {}
@@ -185,6 +203,9 @@ proc path_cells {path_end} {
     set name [pin_instance $pin]
     if {$name ne ""} {
       dict set on_path $name 1
+      if {$::leakage_side_inputs} {
+        side_input_drivers [get_property $pin instance] beside
+      }
     }
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {

@@ -12,12 +12,12 @@ set_thread_count 8
 
 # inputs and outputs
 set platform_dir [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-set netlist_file [setting NETLIST $project_dir/build/synth/csie.v]
+set top [setting TOP csie]
+set netlist_file [setting NETLIST $project_dir/build/synth/$top.v]
 set sdc_file [setting SDC_FILE $project_dir/constraints/func.sdc]
 set results_dir [setting RESULTS_DIR $project_dir/build/pnr]
 set reports_dir [setting REPORTS_DIR $results_dir/reports]
 file mkdir $results_dir $reports_dir
-set top csie
 
 # libraries, slow corner
 set lib_dir $platform_dir/lib/NLDM
@@ -58,6 +58,8 @@ set lane_master_pattern {fakeregfile_*}
 set subband_master_pattern {fakeram_256x128}
 set macro_halo 2.16
 set subband_channel 8.1
+set lane_count 12
+set lane_arrangement strips
 set lane_strips 6
 set lane_band 24.84
 set lane_accumulator_regexp {^g_lane\\?\[(\d+)\\?\]\.(u_acc_ram\.|u_lane\.(real|imaginary)_product_q)}
@@ -68,6 +70,15 @@ set branch_pad_master BUFx2_ASAP7_75t_R
 # The memory gates are in SLVT: in LVT the gate took 54 to 57 ps from its clock input to a register file's two clock
 # pins at SS, against 52 ps for the leaf buffer whose place it takes, and 44 to 47 ps in SLVT (run 18).
 set memory_gate_master ICGx8DC_ASAP7_75t_SL
+
+# power grid: M7 straps and the M8 and M9 mesh, whose M9 straps are the supply pins
+set pdn_m7_pitch 10.8
+set pdn_mesh_width 1.6
+set pdn_mesh_pitch 21.6
+
+# clock trees: buffers at the earlier tree's root until the mean arrivals at SS are within the tolerance
+set balance_buffer BUFx12f_ASAP7_75t_L
+set balance_tolerance 6.0
 
 # pins
 set pin_layers {M5 M7}
@@ -89,6 +100,21 @@ set clock_layers M4-M7
 set place_density [setting PLACE_DENSITY 0.60]
 set clone_fanout_limit 16
 set clone_register_patterns [setting CLONE_REGISTERS {u_vector.broadcast* u_sequencer.*}]
+set name_prefix {}
+
+# spare gates by unit region, none in csie's release 1.2 layout
+set spare_fraction 0
+set spare_region_min_cells 200
+set spare_tie_low_master TIELOx1_ASAP7_75t_R
+set spare_tie_high_master TIEHIx1_ASAP7_75t_R
+set spare_gate_masters {
+  INVx2_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R
+  NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R AND2x2_ASAP7_75t_R AOI22x1_ASAP7_75t_R OAI22x1_ASAP7_75t_R
+  XOR2x1_ASAP7_75t_R
+}
+
+# leakage recovery: csie's release 1.2 layout was built without counting side-input drivers, and rebuilds equal to it
+set leakage_side_inputs 0
 
 proc read_design_libraries {} {
   foreach lef $::lef_files {
@@ -116,3 +142,8 @@ set lane_ram_pattern {*lane*u_ram}
 
 # checks
 set max_placed_utilization 75
+
+# a macro's own settings beside csie's
+if {[file exists $flow_dir/settings_$top.tcl]} {
+  source $flow_dir/settings_$top.tcl
+}
