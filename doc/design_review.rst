@@ -11,7 +11,10 @@ already met by the floorplan of DR-14. DR-18 and DR-19 are findings after
 release 1.0: DR-18 is fixed in release 1.1 by a metal-only ECO on the
 released layout. DR-20 to DR-23 are findings on the plan of release 1.2, the
 gating of the SRAM clocks and the recovery of leakage, fixed in its new
-layout (run 17, whose tree was changed in run 18 for DR-23). Test names are runs of the testbench (``+test=NAME``)
+layout (run 17, whose tree was changed in run 18 for DR-23). DR-24 to DR-30
+are findings on the plan of csie16, the 16-lane macro built from the same
+RTL. For these rows the last column names the run of csie16 that covers
+the finding and what it checks, not an outcome. Test names are runs of the testbench (``+test=NAME``)
 or checks of the model (``model/check_model.py``) and of the flow.
 
 .. list-table::
@@ -225,3 +228,76 @@ or checks of the model (``model/check_model.py``) and of the flow.
        16.9 ps at SS (its latest clk sinks, a register file's clock pins,
        were fed from a late leaf net through an LVT gate), run 18 holds every
        clock tree path within 10 ps
+   * - DR-24
+     - single lane strips leave csie16's accumulate fences without rows.
+       The tap step drops row pieces shorter than 14 um beside a macro.
+       16 strips in a lane field of about 179 um are 22.4 um wide, and the
+       row piece between two register-file keep-outs is 22.4 - 8.36 - 4.32
+       = 9.7 um, so the 8.1 um fence has no rows and global placement
+       fails. Strips of 26.7 um would need a die of about 284 x 178 um and
+       give up the 62% starting utilization
+     - serious
+     - register files in back-to-back pairs, lane 2k with its pins west and
+       lane 2k+1 mirrored with its pins east, one keep-out of 21.0 um a
+       pair, which leaves about 23.8 um between pairs for the two fences
+       that face each other there
+     - run 19: csie16's first global placement, checked for every fence
+       holding its cells
+   * - DR-25
+     - spare flops break full scan. A spare flop placed after the chains
+       are stitched is a scan flop on no chain, or a flop without scan
+     - serious
+     - spare gates and tie cells only, no spare flops
+     - run 20: ``layout-rules`` and ``scan-shift`` on csie16's routed
+       netlist
+   * - DR-26
+     - the leakage-recovery stage stopped on the one layout that had spare
+       cells. A swap on a side-input driver slows the output slew of a path
+       cell, and the revert search does not look there. A fix in the shared
+       stage could change csie's swaps and break the rebuild of release 1.2
+     - serious
+     - the side-input fix is behind a setting that csie leaves off, and CI
+       compares csie's rebuilt DEF with the digest of release 1.2
+     - run 20: csie16's leakage stage with spare cells, and the digest check
+       on csie's rebuilt DEF
+   * - DR-27
+     - the wrapper top moves every instance name under ``u_csie.``, so the
+       fence patterns match nothing and the clone stage finds no broadcast
+       register, and the flow fixes the top, the strip count and the
+       equivalence top to csie
+     - serious
+     - names, top, lanes and strips (pairs) come from each macro's
+       settings, and a stage stops when its fence count differs from the
+       lane count
+     - run 19: fence and clone counts of csie16's first placement
+   * - DR-28
+     - a covariance read near the next first beat at 16 lanes. The boundary
+       does not move with the lane count (clk edge A + 2 in both macros),
+       and only the answer latency grows, from 14 to 18 clk cycles. The
+       b2b sweep of the first beat from 24 to -2 edges after the handshake
+       still spans the reads in flight at 16 lanes, with about 2 clk to
+       spare
+     - minor
+     - the interface document gives the boundary and the latency for both
+       macros
+     - run 19: the b2b run on csie16; the interface document's table of
+       values by macro
+   * - DR-29
+     - release 1.2's relative targets (accumulate power at least 12 mW
+       below release 1.1, the idle and leakage cuts, insertion within
+       10 ps of release 1.1) do not fit csie16
+     - minor
+     - csie16 is held to the specification's targets. Its workload,
+       accumulate and idle power, leakage and insertion are measured and
+       given to the chip, and the SRAM clock-pin rule applies as in csie
+     - run 20: csie16's ``power-windows``, ``leakage`` and ``sram-clocks``
+       figures
+   * - DR-30
+     - the accumulate power estimate of csie16 left out the lane registers
+       and their clock. With them it is about 214 mW, and the drop on
+       csie's grid would be about 2.9% on VSS
+     - minor
+     - the grid is strengthened for the accumulate power, with a drop of
+       at most 2.5% on each rail
+     - run 20: the drop at the accumulate power (``ir-drop-accumulate``) on
+       csie16's routed layout

@@ -2,8 +2,39 @@ Porphyry-CSIE interface
 =======================
 
 This document gives everything that can be seen at the ports and registers of
-``csie``. The function behind it is in the specification (Porphyry-CSIE
-specification).
+``csie`` and ``csie16``. The function behind it is in the specification
+(Porphyry-CSIE specification).
+
+Macros
+------
+
+csie and csie16 are built from the same RTL and differ only in the lane
+count. They have the same ports, register map, report words and resets. The
+values below depend on the lane count.
+
+==================================  ====================  ====================
+quantity                            csie                  csie16
+==================================  ====================  ====================
+top module                          csie                  csie16
+LANES                               12                    16
+STATUS.LANES, STATUS after reset    12, 00000C00          16, 00001000
+sustained element rate              32 beats in 176 clk   32 beats in 132 clk
+                                    cycles                cycles
+COV readback latency, LANES + 2     14 clk cycles         18 clk cycles
+first beat that refuses a COV read  clk edge A + 2 or     clk edge A + 2 or
+                                    earlier               earlier
+273-PRB occasion, occasion_cycles   47,892 (release 1.2,  35,930 (run 19)
+                                    run 18)
+occasion_cycles goal                none                  at most 36,500
+occasion_cycles x LANES goal        at most 584,000       at most 584,000
+==================================  ====================  ====================
+
+The readback latency is the time that a COV read spends on the lanes'
+readback bus. The rest of its path, the crossing to the clk domain and back,
+is the same in both. The first-beat boundary (Access rules) does not move
+with the lane count, because the core state refuses or answers a read when
+its request is issued to the readback bus. occasion_cycles is the figure of
+the testbench's workload run.
 
 Ports
 -----
@@ -72,9 +103,10 @@ address  name          access  domain  reset     fields
 0x0004   CTRL          RW      axi     0         [0] enable, [1] irq_enable, [2] arm (write 1
                                                  to arm, reads 0)
 0x0008   STATUS        RO      clk     00000C00  [2:0] state (0 idle, 1 accumulate, 2 beam,
-                                                 3 delay, 4 report), [3] ready, [4] cfg_error,
-                                                 [5] len_error, [6] armed, [15:8] LANES (12,
-                                                 so STATUS reads 00000C00 after reset)
+                                       or        3 delay, 4 report), [3] ready, [4] cfg_error,
+                                       00001000  [5] len_error, [6] armed, [15:8] LANES (12 in
+                                                 csie and 16 in csie16, so STATUS reads 00000C00
+                                                 or 00001000 after reset)
 0x000C   IRQ_STATUS    RW1C    axi     0         [0] done
 0x0010   PRB_START     RW      axi     0         [8:0]
 0x0014   N_PRB         RW      axi     1         [8:0]
@@ -129,12 +161,15 @@ write address and data in different cycles          the write waits for both
 write and read offered in the same cycle            the write is carried out first, so a read of
                                                     the same register returns the new value
 read of STATUS, OCC_COUNT or COV                    crosses to the clk domain and back; rvalid
-                                                    follows a few cycles later
+                                                    follows a few cycles later, and a COV read
+                                                    also waits LANES + 2 clk cycles on the
+                                                    readback bus (14 in csie, 18 in csie16)
 COV read in accumulate or beam                      SLVERR, data 0. The state is the one that the
                                                     read meets on the fourth clk edge after the
                                                     axi_clk edge A of its address handshake, so a
                                                     read is refused when the occasion's first beat
-                                                    is accepted on clk edge A + 2 or earlier
+                                                    is accepted on clk edge A + 2 or earlier, in
+                                                    csie and csie16 alike
 COV read in idle, delay or report                   the entry's current value; a read accepted in
                                                     idle returns the previous occasion's entry when
                                                     the next first beat is accepted on clk edge

@@ -8,11 +8,15 @@ chooses four orthogonal DFT beams from the covariance, compresses the subband
 channels on those beams into a few delay bases and sends the quantized
 coefficients back to the receiver partition as 64-bit report words.
 
-The block is one flat ASAP7 macro with the top module ``csie``. Everything
-seen at the ports and registers is specified in the interface document
-(Porphyry-CSIE interface). This document gives the function bit for bit, the
-clocking and reset behaviour, the structure and the physical plan. The Python
-model in ``model/`` follows it exactly and is the reference of the testbench.
+The block is built as two flat ASAP7 macros from the same RTL. ``csie``
+has 12 lanes and is the macro of release 1.2. ``csie16`` has 16 lanes, and
+its top module ``csie16`` holds the module ``csie`` at LANES = 16 as
+instance ``u_csie``, with the same ports. Where a value depends on the lane
+count, both are given. Everything seen at the ports and registers is
+specified in the interface document (Porphyry-CSIE interface). This document
+gives the function bit for bit, the clocking and reset behaviour, the
+structure and the physical plan. The Python model in ``model/`` follows it
+exactly and is the reference of the testbench.
 
 Notation
 --------
@@ -130,13 +134,31 @@ Lane table
 
 The parameter LANES (8, 11, 12 or 16) gives S = 528 / LANES slots a vector.
 Entry k belongs to one lane at one slot, and slot c of a lane is held at word
-c of its accumulator SRAM.
+c of its accumulator SRAM. In slot c a lane multiplies the row port i of its
+entry (first operand) by the column port j (second operand), both taken from
+the broadcast register through selects that a table indexed by the slot
+drives.
 
-- LANES = 16: lane l holds row l at slots 0..31-l (R(l, l+c)) and row 31-l at
-  slots 32-l..32 (R(31-l, c-1)).
-- LANES = 8: lane l holds rows l, 31-l, 15-l and 16+l, in that order, each
-  row from its diagonal entry onwards.
-- LANES = 11 or 12: entry k is held by lane k mod LANES at slot k div LANES.
+==============================  ==========================  ==============================
+quantity                        csie (LANES = 12)           csie16 (LANES = 16)
+==============================  ==========================  ==============================
+slots a vector, S               44                          33
+entry of lane l at slot c       k = 12 c + l                R(l, l + c) for c = 0..31-l,
+                                                            R(31 - l, c - 1) for
+                                                            c = 32-l..32
+lane and slot of R(i, j)        lane k mod 12,              lane i at slot j - i for
+                                slot k div 12               i <= 15, lane 31 - i at
+                                                            slot j + 1 for i >= 16
+first operand select            32:1 (any row)              2:1 (port l or 31 - l)
+second operand select           32:1                        32:1
+==============================  ==========================  ==============================
+
+At 16 lanes lane l holds row l from its diagonal entry onwards and then row
+31 - l from its diagonal entry onwards, so its first operand is one of two
+fixed ports. The other legal values are used by no macro: LANES = 8 holds
+rows l, 31-l, 15-l and 16+l in lane l, in that order, each row from its
+diagonal entry onwards, and LANES = 11 holds entry k in lane k mod 11 at
+slot k div 11.
 
 Subband sums
 ------------
@@ -263,16 +285,33 @@ IRQ_STATUS.done. The covariance stays readable over AXI until the next
 occasion's first beat is accepted: a read whose address handshake comes at
 least three clk edges before that beat returns the entry of the finished
 occasion, and one that comes later is refused (interface document, Access
-rules). The next occasion needs a new arm, which is
-taken once the block is idle, so software arms after IRQ_STATUS.done.
+rules). This boundary is the same in csie and csie16. The core state
+refuses or answers a read when its request is issued to the readback bus,
+and the next occasion's zero pass waits for a read in flight, so only the
+time to the answer grows with the lane count (Readback bus). The next
+occasion needs a new arm, which is taken once the block is idle, so software
+arms after IRQ_STATUS.done.
 
 Throughput
 ~~~~~~~~~~
 
-One vector takes S cycles of the lanes, so a PRB takes 4S cycles, 132 at 16
-lanes, and the element stream is throttled to 32 beats in every 4S cycles. A
-273-PRB occasion accepts its last beat after about 272 x 4S + 40 cycles,
-35,940 at 16 lanes. The goal is occasion_cycles x LANES at most 584,000.
+One vector takes S cycles of the lanes, so a PRB takes 4S cycles, and the
+element stream is throttled to 32 beats in every 4S cycles. A 273-PRB
+occasion accepts its last beat after about 272 x 4S + 40 cycles. The
+measured figures below are occasion_cycles of the testbench's workload run
+(273 PRBs).
+
+=================================  ====================  ====================
+quantity                           csie                  csie16
+=================================  ====================  ====================
+cycles a PRB, 4S                   176                   132
+273-PRB occasion, 272 x 4S + 40    47,912                35,944
+occasion_cycles, measured          47,892 (release 1.2,  35,930 (run 19)
+                                   run 18)
+occasion_cycles goal               none                  at most 36,500
+occasion_cycles x LANES            574,704               574,880
+occasion_cycles x LANES goal       at most 584,000       at most 584,000
+=================================  ====================  ====================
 
 Exceptional cases
 -----------------
@@ -376,7 +415,9 @@ Structure
 ===============  ======================================================
 module           function
 ===============  ======================================================
-csie             top level, occasion state and readback routing
+csie16           top level of csie16, csie at LANES = 16 (instance u_csie)
+csie             top level of csie (LANES = 12), occasion state and readback
+                 routing
 csie_despread    pilot removal, cover codes, rounding to 10 bits
 csie_pilot       four Gold generators and their positioning
 csie_vector      one PRB of estimates and the 640-bit broadcast register
@@ -393,6 +434,9 @@ csie_regs        configuration, status, IRQ and the toggle pair
 csie_clock_gate  ICG wrapper
 csie_sync        reset synchronizer
 ===============  ======================================================
+
+In csie16 every instance of csie lies one level down, so its hierarchical
+names begin with ``u_csie.``.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -426,15 +470,15 @@ its previous write, so no forwarding is needed while S >= 2.
 Memories
 ~~~~~~~~
 
-===========  =====================  =====  ===================  =============================
-memory       macro                  count  word                 use
-===========  =====================  =====  ===================  =============================
-accumulator  fakeregfile_64x64      16     {Q[31:0], I[31:0]}   words 0..S-1, one entry each
-             (fakeregfile_128x64
-             at 8 lanes)
-subband      fakeram_256x128        4      four ports of        words 0..151 subband sums,
-                                           16-bit I and Q       152..255 coefficients
-===========  =====================  =====  ===================  =============================
+===========  =====================  ============  ===================  =============================
+memory       macro                  count         word                 use
+===========  =====================  ============  ===================  =============================
+accumulator  fakeregfile_64x64      LANES, 12 in  {Q[31:0], I[31:0]}   words 0..S-1, one entry each
+             (fakeregfile_128x64    csie and 16
+             at 8 lanes)            in csie16
+subband      fakeram_256x128        4             four ports of        words 0..151 subband sums,
+                                                  16-bit I and Q       152..255 coefficients
+===========  =====================  ============  ===================  =============================
 
 Subband SRAM a holds antenna a. The sum of port p and subband n is in word
 8n + (p div 4), slot s = p mod 4, with I at bits [32s+15:32s] and Q at
@@ -476,12 +520,23 @@ gating.
 Size
 ~~~~
 
-LANES is 12. It was set from the first synthesis of the complete RTL with
-every register kept, to come nearest the planned 78,000 cells: 86,299 cells
-at 16 lanes, 79,681 at 12 and 75,799 at 11. The block therefore holds 12
-accumulator SRAMs and 4 subband SRAMs, 16 in all, and a vector takes S = 44
-cycles. The throughput goal holds at this size (occasion_cycles x LANES is
-574,704 in the workload run of run 13, against 584,000).
+LANES is 12 in csie. It was set from the first synthesis of the complete
+RTL with every register kept, to come nearest the planned 78,000 cells:
+86,299 cells at 16 lanes, 79,681 at 12 and 75,799 at 11. csie16 holds
+LANES at 16 for a shorter occasion (Throughput).
+
+=========================  =================  =================
+quantity                   csie               csie16
+=========================  =================  =================
+top module                 csie               csie16
+LANES                      12                 16
+cycles a vector, S         44                 33
+SRAMs                      12 + 4 = 16        16 + 4 = 20
+=========================  =================  =================
+
+The throughput goal holds at both sizes (occasion_cycles x LANES is 574,704
+in the workload run of run 13 for csie, and 574,880 in run 19 for csie16,
+against 584,000).
 
 Readback bus
 ~~~~~~~~~~~~
@@ -491,8 +546,21 @@ bus that passes through the lanes. A request names an entry k, and the entry
 returns a fixed number of cycles later, in request order. The beam engine
 owns the bus in beam, and the AXI covariance window at other times.
 
+Each lane adds one register stage to the bus, and the lane that holds the
+entry adds two more for its SRAM read, so the entry leaves the last lane
+LANES + 2 clk cycles after the request enters the first lane.
+
+================================  ====  ======
+quantity                          csie  csie16
+================================  ====  ======
+readback latency in clk cycles    14    18
+================================  ====  ======
+
 Physical plan
 -------------
+
+The figures of this section are csie's. csie16 follows the same plan, and
+the subsection csie16 gives where it differs.
 
 Outline
 ~~~~~~~
@@ -617,3 +685,76 @@ Setup uncertainty is 22 ps and hold uncertainty 8 ps, with 5% derates early
 and late (10% on the SRAMs, whose Liberty is a typical view only). Figures
 that depend on the SRAM timing are therefore estimates. SLVT cells are at
 most 28% of all cells.
+
+csie16
+~~~~~~
+
+csie16 has csie's pins, clocks, budgets, scan structure, register cloning
+and subband SRAM columns. Its outline comes from its own first synthesis at
+62% in the same way as csie's, and it is frozen with the RTL.
+
+==================================  ====================
+quantity                            value
+==================================  ====================
+synthesized cells                   84,429
+standard cells with scan flops      13,943.7 um2
+macros (16 x 234.08, 4 x 1,404.48)  9,363.2 um2
+core area at 62%                    37,591.8 um2
+core (565 rows x 4,566 sites)       246.564 x 152.550 um
+die                                 250.884 x 156.870 um
+==================================  ====================
+
+The figures are those of run 19 (Layout runs).
+
+Sixteen single strips do not fit the tap rule. In a lane field of about
+180 um a strip is 22.4 um wide, and the row piece between two register-file
+keep-outs is 22.4 - 8.36 - 4.32 = 9.7 um, which the tap step drops, so the
+accumulate fences would have no rows. The lane register files therefore
+stand in back-to-back pairs, four pairs in each half. Lane 2k is unmirrored
+with its pins west, and lane 2k+1 is mirrored with its pins east (DEF N and
+FN in the north half, FS and S in the south half). The two files of a pair
+stand two sites apart, more than the largest track shift of a macro, so a
+pair is one keep-out. Each lane's fence lies at its file's pin edge, west of
+lane 2k and east of lane 2k+1, so the gap between two pairs holds two facing
+fences.
+
+====================================================  ==========
+quantity                                              um
+====================================================  ==========
+core width                                            246.564
+two subband columns and their channel on one side     41.54
+one subband column on the other side                  16.72
+halos of the subband keep-outs, 2 x 2.16              4.32
+lane field between the subband keep-outs of a half    183.98
+pair keep-out, 2 x 8.36 + 0.108 + 2 x 2.16            21.148
+row piece at each end of a half (one fence of 8.1)    14.58
+row piece between two pairs (two fences of 8.1)       23.41
+pair pitch                                            44.56
+====================================================  ==========
+
+The end pieces are the shortest that the tap rule keeps (14 um) with
+snapping to the site grid. The north band and south band keep csie's
+24.84 um, and the register files of each half stand at its outer end, so the
+centre between the two rows of files is 46.6 um high for the lane pipelines,
+the broadcast register and the sequencer.
+
+The power grid is csie's with the M8 and M9 mesh at 10.8 um (half csie's
+pitch). In accumulate every register file is read and written every cycle,
+so the block draws an estimated 214 mW there, against 168.5 mW for csie. The
+project's drop script, given that power on run 19's placement (each register
+file at 1.5 mW plus 7.26 mW of its Liberty power, 58 mW of standard cells
+spread by area), reads 2.89% on VDD and 2.86% on VSS with csie's grid, 1.84%
+and 1.91% with the mesh at 10.8 um, and 1.05% and 1.13% with M7 at 5.4 um as
+well. M8 and M9 carry no signals, so the denser mesh costs no routing
+tracks, and M7 is left at 10.8 um. The drop at the accumulate power of the
+routed layout is given in run 20.
+
+csie16 holds spare gates for later metal-only fixes, placed after the first
+global placement in every lane pair and unit region with at least 200
+cells. A group holds a tie-low cell, which drives every input of the group,
+a free tie-high cell, two INVx2, a BUFx2, two NAND2x1, two NOR2x1, an AND2x2,
+an AOI22x1, an OAI22x1 and an XOR2x1, all in RVT, with their outputs open and
+marked dont_touch. A region gets one group for every 1,300 cells, at least
+one, at evenly spaced cells of the region in order of x. There are no spare
+flops, because a flop outside the scan chains would break full scan. Run 19
+placed 832 spare cells in 64 groups (0.98% of the cells).
