@@ -219,17 +219,26 @@ ci-flow:
 	$(if $(filter csie,$(TOP)),echo "$(RELEASE_DEF_SHA256)  $(PNR)/final.def" | sha256sum -c - || \
 	    { echo "the rebuilt layout of csie differs from release 1.2"; exit 1; })
 
-# from a clean checkout to the layout and its views, then sign-off and the project's own checks, failing if any
-# fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
+# from a clean checkout to the layouts of both macros and csie's views, then sign-off and the project's own checks of
+# each, failing if any fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
+# csie16 has no hand-off views yet
+MACRO_VIEWS := $(filter csie,$(TOP))
+
+.PHONY: signoff-macro
 
 signoff:
-	$(MAKE) synth
-	$(MAKE) gds
-	$(MAKE) handoff
 	status=0; \
-	signoff run signoff/csie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/csie || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) signoff-macro || status=1; \
+	$(MAKE) csie16-signoff-macro || status=1; \
 	exit $$status
 
+signoff-macro:
+	$(MAKE) synth
+	$(MAKE) gds
+	$(if $(MACRO_VIEWS),$(MAKE) handoff)
+	status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status

@@ -163,7 +163,7 @@ proc broken_endpoints {} {
     if {[dict exists $::input_low $key]} {
       set floor [expr {min($floor, [dict get $::input_low $key])}]
     }
-    if {$slack < $floor} {
+    if {$slack < $floor - $::leakage_slack_tolerance} {
       lappend broken $key $path_end
     }
   }

@@ -113,8 +113,10 @@ set spare_gate_masters {
   XOR2x1_ASAP7_75t_R
 }
 
-# leakage recovery: csie's release 1.2 layout was built without counting side-input drivers, and rebuilds equal to it
+# leakage recovery: csie's release 1.2 layout was built without counting side-input drivers and without a
+# tolerance on the slack of an endpoint, and rebuilds equal to it
 set leakage_side_inputs 0
+set leakage_slack_tolerance 0.0
 
 proc read_design_libraries {} {
   foreach lef $::lef_files {

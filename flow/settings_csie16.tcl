@@ -25,5 +25,8 @@ set balance_tolerance 8.0
 set clone_register_patterns [setting CLONE_REGISTERS {u_csie.u_vector.broadcast* u_csie.u_sequencer.*}]
 set spare_fraction 0.01
 
-# leakage recovery counts the drivers of side inputs, which the spare cells need
+# leakage recovery counts the drivers of side inputs, which the spare cells need, and lets an endpoint that already
+# missed its margin drift by up to 0.1 ps: run 20 stopped on one 2.9 ps endpoint with no swapped cell on its path
+# or beside it
 set leakage_side_inputs 1
+set leakage_slack_tolerance 0.1

@@ -53,7 +53,7 @@ foreach region [lsort [dict keys $members]] {
   for {set group 0} {$group < $groups} {incr group} {
     lassign [lindex $locations [expr {int(($group + 0.5) * $count / $groups)}]] x y
     set prefix "spare_${region}_$group"
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+    set tie_net [odb::dbNet_create $block ${prefix}_tied]
     set low [odb::dbInst_create $block $low_master ${prefix}_tie_low]
     foreach iterm [$low getITerms] {
       if {[$iterm isOutputSignal]} {
