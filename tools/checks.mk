@@ -8,17 +8,17 @@ SCAN_SIMULATOR = $(POPPY) sim -f {files} --top {top} +cycles={cycles} -nospecify
 XCHECK_SIMULATOR = $(POPPY) sim -f {files} --top {top} --threads $(CHECK_THREADS)
 
 scan-shift:
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) --simulator "$(SCAN_SIMULATOR)" \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --top $(TOP) --simulator "$(SCAN_SIMULATOR)" \
 	    --platform $(PLATFORM_DIR) --scratch $(CHECK_OUT)/scan
 
 scan-shift-selftest:
-	python3 scripts/scan_shift.py $(SCAN_NETLIST) --selftest-bad --simulator "$(SCAN_SIMULATOR)" \
+	python3 scripts/scan_shift.py $(SCAN_NETLIST) --top $(TOP) --selftest-bad --simulator "$(SCAN_SIMULATOR)" \
 	    --platform $(PLATFORM_DIR) --scratch $(CHECK_OUT)/scan-selftest
 
 xcheck:
-	python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --platform $(PLATFORM_DIR) \
+	python3 scripts/xcheck.py --top $(TOP) --simulator "$(XCHECK_SIMULATOR)" --platform $(PLATFORM_DIR) \
 	    --scratch $(CHECK_OUT)/xcheck
 
 xcheck-fault:
-	python3 scripts/xcheck.py --simulator "$(XCHECK_SIMULATOR)" --platform $(PLATFORM_DIR) \
+	python3 scripts/xcheck.py --top $(TOP) --simulator "$(XCHECK_SIMULATOR)" --platform $(PLATFORM_DIR) \
 	    --scratch $(CHECK_OUT)/xcheck-fault --fault tests/faults/bvalid_no_reset.patch

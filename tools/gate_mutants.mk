@@ -4,8 +4,8 @@ GATE_MUTANTS_HARMLESS ?= tests/power/gate_mutants/harmless/comment_only.patch
 
 .PHONY: sram-clocks-mutants sram-clocks-mutants-selftest
 
-GATE_MUTANTS = python3 scripts/gate_mutants.py --build "$(SRAM_CLOCKS_BUILD)" --simulator "$(SRAM_CLOCKS_RUN)" \
-    --allow-extra $(SRAM_CLOCKS_ALLOW_EXTRA)
+GATE_MUTANTS = python3 scripts/gate_mutants.py --top $(TOP) --build "$(SRAM_CLOCKS_BUILD)" \
+    --simulator "$(SRAM_CLOCKS_RUN)" --allow-extra $(SRAM_CLOCKS_ALLOW_EXTRA)
 
 sram-clocks-mutants:
 	$(GATE_MUTANTS) --scratch $(GATE_MUTANTS_OUT)/mutants

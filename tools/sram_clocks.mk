@@ -3,7 +3,8 @@ SRAM_CLOCKS_THREADS ?= 4
 SRAM_CLOCKS_NETLIST ?= $(CHECK_PNR)/final.v
 SRAM_CLOCKS_ALLOW_EXTRA ?= 0
 
-# the ungated input of the selftest: release 1.1's RTL, another RTL folder, or a netlist when one is named
+# the ungated input of the selftest: release 1.1's RTL (under the current top file of a macro that release 1.1 did
+# not have, such as csie16), another RTL folder, or a netlist when one is named
 SRAM_CLOCKS_UNGATED_COMMIT ?= 2796fd6
 SRAM_CLOCKS_SELFTEST_RTL ?=
 SRAM_CLOCKS_SELFTEST_NETLIST ?=
@@ -13,8 +14,8 @@ SRAM_CLOCKS_SELFTEST_NETLIST ?=
 SRAM_CLOCKS_BUILD = $(POPPY) verilate --binary --timing --timescale 1ns/1ps --no-sched-zero-delay \
     --top-module {top} -Mdir {build} -o sim -j $(SRAM_CLOCKS_THREADS) -f {files}
 SRAM_CLOCKS_RUN = {build}/sim {plusargs}
-SRAM_CLOCKS = python3 scripts/sram_clocks.py --build "$(SRAM_CLOCKS_BUILD)" --simulator "$(SRAM_CLOCKS_RUN)" \
-    --allow-extra $(SRAM_CLOCKS_ALLOW_EXTRA)
+SRAM_CLOCKS = python3 scripts/sram_clocks.py --top $(TOP) --build "$(SRAM_CLOCKS_BUILD)" \
+    --simulator "$(SRAM_CLOCKS_RUN)" --allow-extra $(SRAM_CLOCKS_ALLOW_EXTRA)
 
 sram-clocks:
 	$(SRAM_CLOCKS) --netlist $(SRAM_CLOCKS_NETLIST) --platform $(PLATFORM_DIR) --scratch $(CHECK_OUT)/sram_clocks
@@ -31,6 +32,7 @@ ifeq ($(SRAM_CLOCKS_SELFTEST_RTL),)
 	git cat-file -e $(SRAM_CLOCKS_UNGATED_COMMIT)^{commit} 2>/dev/null || \
 	    { test "$$(git rev-parse --is-shallow-repository)" = true && git fetch -q --unshallow; } || true
 	git archive $(SRAM_CLOCKS_UNGATED_COMMIT) rtl | tar -x -C $(BUILD)/rtl_1_1
+	test -f $(BUILD)/rtl_1_1/rtl/$(TOP).sv || cp rtl/$(TOP).sv $(BUILD)/rtl_1_1/rtl/
 endif
 	$(SRAM_CLOCKS) --rtl $(or $(SRAM_CLOCKS_SELFTEST_RTL),$(BUILD)/rtl_1_1/rtl) \
 	    --scratch $(CHECK_OUT)/sram_clocks_selftest; status=$$?; \
