@@ -47,8 +47,9 @@ $(PNR)/reports/3_place_summary.txt: $(PNR)/3_place.odb flow/report_place.tcl
 	$(call pnr-stage,flow/report_place.tcl,3_report)
 	cat $@
 
-CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
-CHECK_MUTANTS = die crowd pin orient turn keepout layer scan chain fanout
+CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --top $(TOP) --settings flow/settings.tcl \
+                  --limits signoff/$(TOP).limits.toml --platform $(PLATFORM_DIR)
+CHECK_MUTANTS = die crowd pin orient turn mirror fence keepout layer scan chain fanout
 
 # every mutant of the placed layout must be rejected
 check: $(PNR)/3_place.odb

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Checks the floorplan and placement of csie against the physical plan.
+"""Checks the floorplan and placement of a macro (csie or a derivative such as csie16) against the physical plan.
 
-Reads a placed DEF (and optionally the floorplan DEF), the flow settings, the kit's LEF files and the
-specification's limits, prints one line for each check and exits 1 if any check fails or cannot run.
+Reads a placed DEF (and optionally the floorplan DEF), the flow settings with the macro's own, the kit's LEF files
+and the specification's limits, prints one line for each check and exits 1 if any check fails or cannot run.
 """
 
 import argparse
@@ -13,6 +13,8 @@ import sys
 import tomllib
 from collections import defaultdict
 from pathlib import Path
+
+from tops import TopError, read_settings as read_flow_settings
 
 NORTH_ORDER = (
     [f"elem_data[{bit}]" for bit in range(128)]
@@ -25,7 +27,9 @@ BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 FLOP = re.compile(r"^(DFF|SDF|DHL|DLL|DLH)")
 LAYER_NUMBER = re.compile(r"^M(\d+)$")
-MUTATIONS = ["die", "crowd", "pin", "orient", "turn", "keepout", "layer", "scan", "chain", "fanout"]
+MUTATIONS = ["die", "crowd", "pin", "orient", "turn", "mirror", "fence", "keepout", "layer", "scan", "chain", "fanout"]
+ARRANGEMENTS = {"strips": ["lane_strips"], "pairs": ["lane_pairs", "lane_pair_gap"]}
+SITE_WIDTH = 0.054
 
 
 class CannotRun(Exception):
@@ -38,22 +42,21 @@ def plain(name):
 
 # settings of the flow
 
-def read_settings(path):
-    text = Path(path).read_text()
-    settings = {}
-    for match in re.finditer(r"^set (\w+) (.+)$", text, re.M):
-        name, value = match.group(1), match.group(2).strip()
-        default = re.match(r"\[setting \w+ (.*)\]$", value)
-        if default:
-            value = default.group(1)
-        if value.startswith("{") and value.endswith("}"):
-            value = value[1:-1]
-        settings[name] = value
+def read_settings(path, top):
+    try:
+        settings = read_flow_settings(top, path)
+    except TopError as error:
+        raise CannotRun(str(error))
     needed = ["core_utilization", "die_aspect", "macro_halo", "pin_layers", "signal_layers", "clock_layers",
               "scan_master", "sync_master_pattern", "scan_chains", "clone_fanout_limit",
-              "clone_register_patterns", "lane_master_pattern", "subband_master_pattern", "lane_strips",
+              "clone_register_patterns", "lane_master_pattern", "subband_master_pattern", "lane_count",
+              "lane_arrangement", "lane_accumulator_regexp", "accumulator_width", "name_prefix",
               "subband_channel", "max_placed_utilization"]
     missing = [name for name in needed if name not in settings]
+    if not missing:
+        if settings["lane_arrangement"] not in ARRANGEMENTS:
+            raise CannotRun(f"unknown lane_arrangement {settings['lane_arrangement']}")
+        missing = [name for name in ARRANGEMENTS[settings["lane_arrangement"]] if name not in settings]
     if missing:
         raise CannotRun(f"settings lack {', '.join(missing)}")
     return settings
@@ -106,7 +109,10 @@ def read_def(path):
             text = handle.read()
     except OSError as error:
         raise CannotRun(f"cannot read {path}: {error}")
-    layout = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": [], "routed_layers": set()}
+    layout = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": [], "routed_layers": set(),
+              "regions": {}}
+    design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+    layout["design"] = design.group(1) if design else None
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     if not units or not die:
@@ -123,11 +129,21 @@ def read_def(path):
     for match in re.finditer(r"^\s*- (\S+) (\S+)(.*?);", section.group(1), re.M | re.S):
         name, master, rest = match.groups()
         place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", rest)
-        component = {"master": master, "placed": bool(place)}
+        region = re.search(r"\+ REGION (\S+)", rest)
+        component = {"master": master, "placed": bool(place), "region": region.group(1) if region else None}
         if place:
             component.update(status=place.group(1), x=int(place.group(2)) / scale,
                              y=int(place.group(3)) / scale, orient=place.group(4))
         layout["components"][plain(name)] = component
+
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    if section:
+        for match in re.finditer(r"^\s*- (\S+)((?: \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \))+)(.*?);",
+                                 section.group(1), re.M | re.S):
+            boxes = [tuple(int(value) / scale for value in box)
+                     for box in re.findall(r"\( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", match.group(2))]
+            kind = re.search(r"\+ TYPE (\w+)", match.group(3))
+            layout["regions"][match.group(1)] = {"boxes": boxes, "type": kind.group(1) if kind else None}
 
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S)
     if not section:
@@ -507,17 +523,36 @@ def check_macros(report, settings, layout, masters, netlist):
         gap = max(second[0] - first[2], first[0] - second[2])
         if gap < channel - 0.1:
             problems.append(f"subband {north_index} and {south_index} {gap:.2f} um apart, channel {channel} um")
-    strips = int(settings["lane_strips"])
-    if sorted(lanes) != list(range(2 * strips)):
+    lane_count = int(settings["lane_count"])
+    arrangement = settings["lane_arrangement"]
+    if arrangement == "strips":
+        half_lanes = int(settings["lane_strips"])
+    else:
+        half_lanes = 2 * int(settings["lane_pairs"])
+    if 2 * half_lanes != lane_count:
+        problems.append(f"{lane_count} lanes, but {arrangement} for {2 * half_lanes}")
+    if sorted(lanes) != list(range(lane_count)):
         problems.append(f"lane memories {sorted(lanes)}")
     lane_x = {}
+    lane_boxes = {}
     for index, name in sorted(lanes.items()):
         component = layout["components"][name]
         master = masters[component["master"]]
         box = footprint(component, master)
-        if component["orient"] not in ("N", "FS", "FN", "S"):
-            problems.append(f"lane {index} memory turned ({component['orient']})")
-        north = index < strips
+        lane_boxes[index] = box
+        north = index < half_lanes
+        if arrangement == "strips":
+            if component["orient"] not in ("N", "FS", "FN", "S"):
+                problems.append(f"lane {index} memory turned ({component['orient']})")
+        else:
+            # lane 2k unmirrored with its pins west, lane 2k+1 mirrored with its pins east
+            east = index % 2 == 1
+            wanted = ("FN" if east else "N") if north else ("S" if east else "FS")
+            if component["orient"] != wanted:
+                problems.append(f"lane {index} memory is {component['orient']}, not {wanted}")
+            side = pin_edge(component, master)
+            if side != ("east" if east else "west"):
+                problems.append(f"lane {index} pins face {side}")
         if ((box[1] + box[3]) / 2 > centre_y) != north:
             problems.append(f"lane {index} memory in the wrong half")
         lane_x.setdefault(north, []).append(((box[0] + box[2]) / 2, index))
@@ -541,10 +576,108 @@ def check_macros(report, settings, layout, masters, netlist):
     for north, entries in lane_x.items():
         order = [index for _, index in sorted(entries)]
         if order != sorted(order):
-            problems.append(f"lane strips out of order in the {'north' if north else 'south'}: {order}")
+            problems.append(f"lane {arrangement} out of order in the {'north' if north else 'south'}: {order}")
+    gaps = []
+    if arrangement == "pairs":
+        # the planned gap of two sites, moved by up to one site when each memory steps onto its pin tracks
+        planned = float(settings["lane_pair_gap"])
+        for west in range(0, lane_count, 2):
+            if west not in lane_boxes or west + 1 not in lane_boxes:
+                continue
+            first, second = lane_boxes[west], lane_boxes[west + 1]
+            gap = second[0] - first[2]
+            gaps.append(gap)
+            if abs(first[1] - second[1]) > 1e-3:
+                problems.append(f"lanes {west} and {west + 1} not side by side ({first[1]:.3f}, {second[1]:.3f})")
+            if gap <= 0 or abs(gap - planned) > SITE_WIDTH + 1e-3:
+                problems.append(f"lanes {west} and {west + 1} {gap:.3f} um apart, {planned} um planned")
+    if arrangement == "strips":
+        layout_text = "in strips"
+    else:
+        layout_text = ("in back-to-back pairs (N and FN north, FS and S south)"
+                       + (f" {min(gaps):.3f} to {max(gaps):.3f} um apart" if gaps else ""))
     report.item("macros", not problems,
                 f"{len(subband)} subband memories (FN west, N east, pins to the centre), {len(lanes)} lane "
-                "memories in strips, pins towards their accumulators" + ("; " + "; ".join(problems) if problems else ""))
+                f"memories {layout_text}, pins towards their accumulators"
+                + ("; " + "; ".join(problems) if problems else ""))
+
+
+def check_fences(report, settings, layout, masters):
+    """Each lane's accumulators in one fence of accumulator_width at the pin edge of its memory."""
+    halo = float(settings["macro_halo"])
+    width = float(settings["accumulator_width"])
+    pattern = re.compile(settings["lane_accumulator_regexp"])
+    lanes = {}
+    members = defaultdict(list)
+    for name, component in layout["components"].items():
+        master = masters[component["master"]]
+        if fnmatch.fnmatchcase(component["master"], settings["lane_master_pattern"]):
+            lanes[index_of(name)] = name
+        elif not master["class"].startswith("BLOCK") and not component["master"].startswith("TIE"):
+            # the memories' tie cells carry their names but are added after the fences
+            match = pattern.match(name)
+            if match:
+                members[int(match.group(1))].append(name)
+    problems = []
+    owners = {}
+    counts = []
+    for index, memory in sorted(lanes.items()):
+        cells = members.get(index, [])
+        counts.append(len(cells))
+        if not cells:
+            problems.append(f"lane {index} has no accumulator cells")
+            continue
+        regions = sorted({str(layout["components"][name]["region"]) for name in cells})
+        if len(regions) != 1 or regions[0] == "None":
+            problems.append(f"lane {index} accumulators in regions {', '.join(regions[:3])}")
+            continue
+        region_name = regions[0]
+        if region_name in owners:
+            problems.append(f"lanes {owners[region_name]} and {index} share {region_name}")
+        owners[region_name] = index
+        region = layout["regions"].get(region_name)
+        if region is None:
+            problems.append(f"lane {index} region {region_name} is not defined")
+            continue
+        if region["type"] != "FENCE" or len(region["boxes"]) != 1:
+            problems.append(f"{region_name} is {region['type']} with {len(region['boxes'])} boxes, one fence expected")
+            continue
+        fence = region["boxes"][0]
+        component = layout["components"][memory]
+        master = masters[component["master"]]
+        box = footprint(component, master)
+        side = pin_edge(component, master)
+        if side == "west":
+            edge_gap = box[0] - fence[2]
+        elif side == "east":
+            edge_gap = fence[0] - box[2]
+        else:
+            problems.append(f"lane {index} pins face {side}")
+            continue
+        if abs(edge_gap - halo) > 1e-3 or abs(fence[2] - fence[0] - width) > 1e-3:
+            problems.append(f"lane {index} fence {fence[2] - fence[0]:.3f} um wide at {edge_gap:.3f} um "
+                            f"{'west' if side == 'west' else 'east'} of its memory, pins {side}")
+        if abs(fence[1] - box[1]) > 1e-3 or abs(fence[3] - box[3]) > 1e-3:
+            problems.append(f"lane {index} fence spans {fence[1]:.3f} to {fence[3]:.3f}, its memory "
+                            f"{box[1]:.3f} to {box[3]:.3f}")
+        outside = []
+        for name in cells:
+            cell = layout["components"][name]
+            if not cell["placed"]:
+                outside.append(name)
+                continue
+            size = masters[cell["master"]]["size"]
+            if not inside((cell["x"], cell["y"], cell["x"] + size[0], cell["y"] + size[1]), fence):
+                outside.append(name)
+        if outside:
+            problems.append(f"{len(outside)} lane {index} accumulator cells outside their fence, such as {outside[0]}")
+    stray = sorted(set(members) - set(lanes))
+    if stray:
+        problems.append(f"accumulator cells of lanes without a memory: {stray[:5]}")
+    report.item("accumulator fences", not problems,
+                f"{len(owners)} fences of {width} um at the pin edge of their lane memory, "
+                f"{min(counts) if counts else 0} to {max(counts) if counts else 0} cells each"
+                + ("; " + "; ".join(problems[:8]) if problems else ""))
 
 
 def check_layers(report, settings, layout, limits):
@@ -651,7 +784,7 @@ def check_fanout(report, settings, layout, netlist):
                 + ("; over: " + ", ".join(over[:5]) if over else ""))
 
 
-def mutate(layout, settings, kind):
+def mutate(layout, settings, masters, kind):
     """Spoils a copy of the layout in one way, for a run that must fail."""
     components, pins, nets = layout["components"], layout["pins"], layout["nets"]
     if kind == "die":
@@ -676,6 +809,22 @@ def mutate(layout, settings, kind):
         name = next(n for n, c in components.items() if c["master"].startswith("fakeregfile") and index_of(n) == 0)
         components[name]["orient"] = "W"
         detail = f"{name} turned by 90 degrees"
+    elif kind == "mirror":
+        name = next(n for n, c in components.items() if c["master"].startswith("fakeregfile") and index_of(n) == 1)
+        flipped = {"N": "FN", "FN": "N", "S": "FS", "FS": "S"}
+        components[name]["orient"] = flipped.get(components[name]["orient"], "FN")
+        detail = f"{name} mirrored to {components[name]['orient']}, pins to the other side"
+    elif kind == "fence":
+        name = next(n for n, c in components.items() if c["master"].startswith("fakeregfile") and index_of(n) == 1)
+        pattern = re.compile(settings["lane_accumulator_regexp"])
+        region = next(c["region"] for n, c in components.items()
+                      if c["region"] and pattern.match(n) and pattern.match(n).group(1) == "1")
+        box = footprint(components[name], masters[components[name]["master"]])
+        x1, y1, x2, y2 = layout["regions"][region]["boxes"][0]
+        # reflected about the memory's middle, to the side away from its pins
+        middle = box[0] + box[2]
+        layout["regions"][region]["boxes"][0] = (middle - x2, y1, middle - x1, y2)
+        detail = f"{region} moved to the far side of {name}"
     elif kind == "keepout":
         name = next(n for n, c in components.items() if c["master"].startswith("fakeregfile"))
         cell = next(n for n, c in components.items() if c["master"].startswith("INV") and c["placed"])
@@ -698,7 +847,7 @@ def mutate(layout, settings, kind):
                 break
         detail = f"scan input of {name} cut"
     elif kind == "fanout":
-        name = next(n for n in sorted(components) if n.startswith("u_vector.broadcast"))
+        name = next(n for n in sorted(components) if n.startswith(settings["name_prefix"] + "u_vector.broadcast"))
         net = next(net for net, terminals in nets.items() if (name, "QN") in terminals)
         loads = [(n, "A") for n, c in components.items() if c["master"].startswith("NAND2")][:20]
         nets[net].extend(loads)
@@ -712,18 +861,23 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="placed DEF")
     parser.add_argument("--floorplan", help="floorplan DEF, for the starting utilization")
-    parser.add_argument("--settings", default="flow/settings.tcl")
-    parser.add_argument("--limits", default="signoff/csie.limits.toml")
+    parser.add_argument("--settings", default="flow/settings.tcl",
+                        help="the flow settings; the macro's own settings_TOP.tcl beside them are read over them")
+    parser.add_argument("--top", help="the macro, csie or csie16; by default the design that the DEF names")
+    parser.add_argument("--limits", help="the specification's limits, by default signoff/TOP.limits.toml")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--mutate", choices=MUTATIONS, help="spoil a copy of the layout in one way")
     arguments = parser.parse_args()
 
     report = Report()
     try:
-        settings = read_settings(arguments.settings)
-        limits = tomllib.loads(Path(arguments.limits).read_text())
-        masters = read_lefs(arguments.platform)
         placed = read_def(arguments.placed)
+        top = arguments.top or placed["design"]
+        if placed["design"] != top:
+            raise CannotRun(f"{arguments.placed} is a layout of {placed['design']}, not {top}")
+        settings = read_settings(arguments.settings, top)
+        limits = tomllib.loads(Path(arguments.limits or f"signoff/{top}.limits.toml").read_text())
+        masters = read_lefs(arguments.platform)
         floorplan = read_def(arguments.floorplan) if arguments.floorplan else None
         for layout in (placed, floorplan):
             if layout is None:
@@ -732,12 +886,16 @@ def main():
             if unknown:
                 raise CannotRun(f"no LEF for {', '.join(unknown[:5])}")
         if arguments.mutate:
-            mutate(placed, settings, arguments.mutate)
+            try:
+                mutate(placed, settings, masters, arguments.mutate)
+            except StopIteration:
+                raise CannotRun(f"the layout has nothing that the {arguments.mutate} mutation spoils")
         netlist = Netlist(placed, masters)
         check_size(report, settings, floorplan, placed, masters)
         check_keepouts(report, settings, placed, masters)
         check_pins(report, settings, placed)
         check_macros(report, settings, placed, masters, netlist)
+        check_fences(report, settings, placed, masters)
         check_layers(report, settings, placed, limits)
         check_scan(report, settings, placed, netlist)
         check_fanout(report, settings, placed, netlist)

@@ -1,7 +1,8 @@
-# checks that the sign-off command does not make, on the released layout (release 1.2)
+# checks that the sign-off command does not make, on the layout of TOP in BUILD: csie's released layout (release
+# 1.2), or csie16's with make csie16-CHECK
 CHECK_OUT ?= $(BUILD)/checks
 CHECK_PNR ?= $(BUILD)/pnr
-SIGNOFF_OUT ?= $(BUILD)/signoff/csie
+SIGNOFF_OUT ?= $(BUILD)/signoff/$(TOP)
 
 include tools/checks.mk
 include tools/sram_clocks.mk
@@ -17,10 +18,12 @@ BALANCE_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 BALANCE_SPEF ?= $(SIGNOFF_OUT)/parasitics/SS.spef
 # set BALANCE_IDEAL_CLOCKS=1 for a netlist without its clock tree
 BALANCE_IDEAL_CLOCKS ?=
-BALANCE_ENV = NETLIST=$(BALANCE_NETLIST) SPEF=$(BALANCE_SPEF) SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
-              SETTINGS=flow/settings.tcl IDEAL_CLOCKS=$(BALANCE_IDEAL_CLOCKS)
+BALANCE_ENV = TOP=$(TOP) NETLIST=$(BALANCE_NETLIST) SPEF=$(BALANCE_SPEF) SDC=$(SDC_FUNC) \
+              PLATFORM_DIR=$(PLATFORM_DIR) SETTINGS=flow/settings.tcl IDEAL_CLOCKS=$(BALANCE_IDEAL_CLOCKS)
 
-FANOUT_CHECK = python3 scripts/check_floorplan.py --settings flow/settings.tcl --platform $(PLATFORM_DIR)
+# the flow settings with the macro's own settings_$(TOP).tcl over them
+FANOUT_CHECK = python3 scripts/check_floorplan.py --top $(TOP) --settings flow/settings.tcl \
+               --limits signoff/$(TOP).limits.toml --platform $(PLATFORM_DIR)
 
 OWN_CHECKS = scan-shift xcheck reset-pins slvt-share stage-balance register-fanout layout-rules sram-clocks \
              sram-clocks-rtl sram-clocks-mutants
@@ -44,10 +47,10 @@ own-checks own-checks-selftest:
 RESET_NETLIST ?= $(SCAN_NETLIST)
 
 reset-pins:
-	python3 scripts/reset_pins.py $(RESET_NETLIST)
+	python3 scripts/reset_pins.py --top $(TOP) $(RESET_NETLIST)
 
 reset-pins-selftest:
-	python3 scripts/reset_pins.py $(RESET_NETLIST) --selftest-bad
+	python3 scripts/reset_pins.py --top $(TOP) $(RESET_NETLIST) --selftest-bad
 
 slvt-share:
 	python3 scripts/slvt_share.py $(LAYOUT_DEF)
@@ -80,15 +83,15 @@ register-fanout-mutant:
 	grep "^mutant\|register fanout\|cannot run" $(CHECK_OUT)/fanout_mutant.log
 	grep -q "^FAIL register fanout" $(CHECK_OUT)/fanout_mutant.log
 
-# the whole floorplan check on the routed layout: outline, keep-outs, pin sides and order, macro orientation,
-# routing layers, scan chains and register fanout
+# the whole floorplan check on the routed layout: outline, keep-outs, pin sides and order, macro orientation and
+# arrangement, accumulator fences, routing layers, scan chains and register fanout
 layout-rules:
 	mkdir -p $(CHECK_OUT)
 	$(FANOUT_CHECK) $(LAYOUT_DEF) > $(CHECK_OUT)/layout_rules.log 2>&1; status=$$?; \
 	    cat $(CHECK_OUT)/layout_rules.log; exit $$status
 
 # each of these spoiled copies of the routed layout must fail the check
-LAYOUT_MUTANTS = pin orient turn layer keepout
+LAYOUT_MUTANTS = pin orient turn mirror fence layer keepout
 
 layout-rules-mutants:
 	mkdir -p $(CHECK_OUT)
@@ -97,6 +100,10 @@ layout-rules-mutants:
 	        echo "mutant $$mutant passed the check"; exit 1; \
 	    fi; \
 	    grep "^mutant\|^FAIL" $(CHECK_OUT)/layout_rules_$$mutant.log; \
+	    if ! grep -q "^mutant: " $(CHECK_OUT)/layout_rules_$$mutant.log || \
+	        grep -q "^FAIL cannot run" $(CHECK_OUT)/layout_rules_$$mutant.log; then \
+	        echo "mutant $$mutant was not judged"; exit 1; \
+	    fi; \
 	done
 
 # the lane stage balance needs the sign-off run's parasitics, so it runs with make signoff only
@@ -153,8 +160,8 @@ ir-drop-accumulate-selftest:
 sram-clock-timing:
 	mkdir -p $(CHECK_OUT)
 	for corner in SS FF; do \
-	    NETLIST=$(CHECK_PNR)/final.v SPEF=$(CHECK_PNR)/final.spef SDC=$(SDC_FUNC) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    CORNER=$$corner OUT=$(CHECK_OUT)/sram_clock_timing_$$corner.tsv \
+	    TOP=$(TOP) NETLIST=$(CHECK_PNR)/final.v SPEF=$(CHECK_PNR)/final.spef SDC=$(SDC_FUNC) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner OUT=$(CHECK_OUT)/sram_clock_timing_$$corner.tsv \
 	    sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/sram_clock_timing.tcl \
 	        > $(CHECK_OUT)/sram_clock_timing_$$corner.log 2>&1 || { grep -v "^Warning" $(CHECK_OUT)/sram_clock_timing_$$corner.log | tail -n 5; exit 1; }; \
 	done

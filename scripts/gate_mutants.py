@@ -31,7 +31,7 @@ def apply_patch(patch, rtl, log):
 
 
 def run_check(arguments, rtl, scratch):
-    command = [sys.executable, str(CHECK), "--rtl", str(rtl), "--scratch", str(scratch),
+    command = [sys.executable, str(CHECK), "--rtl", str(rtl), "--top", arguments.top, "--scratch", str(scratch),
                "--simulator", arguments.simulator, "--allow-extra", str(arguments.allow_extra),
                "--timeout", str(arguments.timeout)]
     if arguments.build:
@@ -93,6 +93,7 @@ def main():
                                             "check, 1 when one survives, 2 when one cannot run or the unchanged "
                                             "RTL does not pass.")
     parser.add_argument("patches", nargs="*", help=f"patch files, default every *.patch in {MUTANTS}")
+    parser.add_argument("--top", default="csie", help="the macro, csie or csie16, passed on to the SRAM clock check")
     parser.add_argument("--build", help="compile command, passed on to the SRAM clock check")
     parser.add_argument("--simulator", required=True, help="run command, passed on to the SRAM clock check")
     parser.add_argument("--allow-extra", type=int, default=0)

@@ -1,4 +1,4 @@
-# NETLIST=... PLATFORM_DIR=... OUT=... [CORNERS="TT SS"] sta -no_init -no_splash -exit scripts/leakage.tcl
+# NETLIST=... TOP=... PLATFORM_DIR=... OUT=... [CORNERS="TT SS"] sta -no_init -no_splash -exit scripts/leakage.tcl
 # Standard-cell leakage by threshold voltage and group at each corner, the SRAMs apart, and the Vt shares.
 # Every corner runs in an sta of its own, because one sta links every cell to the first library that holds it.
 
@@ -10,11 +10,16 @@ proc setting {name default} {
 }
 
 set netlist [setting NETLIST build/eco/final.v]
+set top [setting TOP csie]
 set platform_dir [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7]
 set out_dir [setting OUT build/checks/power/leakage]
 set corners [setting CORNERS "TT SS"]
 set corner [setting CORNER ""]
 file mkdir $out_dir
+if {![file readable $netlist]} {
+  puts "FAIL leakage: cannot read $netlist"
+  exit 1
+}
 
 # driver: one child sta for each corner, then the tables side by side
 if {$corner eq ""} {
@@ -94,7 +99,7 @@ foreach macro {fakeregfile_64x64 fakeram_256x128} {
 }
 
 read_verilog $netlist
-link_design csie
+link_design $top
 
 # classification
 set scene [sta::cmd_scene]

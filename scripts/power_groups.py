@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Per-instance power of csie split into groups of the design."""
+"""Per-instance power of csie or a derivative such as csie16 split into groups of the design."""
 
 import argparse
 import json
@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 from pathlib import Path
+
+from tops import Top, TopError
 
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 GROUPS = ["clock_tree", "clock_gates", "registers", "lanes", "broadcast", "engines", "interface", "other",
@@ -39,6 +41,11 @@ class CannotRun(Exception):
     pass
 
 
+def local(name, prefix):
+    """A flat name with the prefix of csie's core taken off (u_csie. in csie16); other names stay as they are."""
+    return name[len(prefix):] if prefix and name.startswith(prefix) else name
+
+
 def unit_group(name):
     for pattern, group in UNIT_GROUPS:
         if pattern.match(name):
@@ -52,9 +59,11 @@ def unit_of(name):
     return head if "." in name else "top level"
 
 
-def classify(name, cell, repair_driver=None):
+def classify(name, cell, repair_driver=None, prefix=""):
     """Group and part of one instance; repair_driver resolves unnamed repair cells where a netlist is given."""
     base = FLAVOUR.sub("", cell)
+    original = name
+    name = local(name, prefix)
     if SRAM.match(cell):
         return "srams", cell
     if PHYSICAL.match(base):
@@ -74,8 +83,9 @@ def classify(name, cell, repair_driver=None):
     if REPAIR_NAME.match(name):
         kind = REPAIR_NAME.match(name).group(1)
         if repair_driver is not None:
-            source = repair_driver(name)
+            source = repair_driver(original)
             if source is not None:
+                source = local(source, prefix)
                 group = unit_group(source)
                 if group is not None:
                     return group, f"{kind} cells after {unit_of(source)}"
@@ -125,7 +135,7 @@ def read_connectivity(path):
     return inputs, driver
 
 
-def repair_resolver(inputs, driver):
+def repair_resolver(inputs, driver, prefix=""):
     memo = {}
 
     def resolve(name, depth=0):
@@ -138,9 +148,9 @@ def repair_resolver(inputs, driver):
                 source = driver.get(net)
                 if source is None:
                     continue
-                if REPAIR_NAME.match(source):
+                if REPAIR_NAME.match(local(source, prefix)):
                     source = resolve(source, depth + 1)
-                if source is not None and unit_group(source) is not None:
+                if source is not None and unit_group(local(source, prefix)) is not None:
                     found = source
                     break
         memo[name] = found
@@ -175,12 +185,12 @@ def read_table(path):
     return rows
 
 
-def split(rows, repair_driver=None):
+def split(rows, repair_driver=None, prefix=""):
     totals = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     parts = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
     macro_counts = defaultdict(int)
     for name, cell, internal, switching, leakage, _ in rows:
-        group, part = classify(name, cell, repair_driver)
+        group, part = classify(name, cell, repair_driver, prefix)
         fixed = 0.0
         if group == "srams":
             if cell not in FIXED_MW:
@@ -256,15 +266,20 @@ def main():
     parser.add_argument("--detail", help="groups split by unit or kind of cell")
     parser.add_argument("--netlist", help="flat netlist, to place unnamed repair cells with the unit that drives them")
     parser.add_argument("--expect-total", help="total with the fixed figures in mW, or a sign-off report.json")
+    parser.add_argument("--top", default="csie", help="the macro, csie or csie16, for the prefix of its core's names")
     parser.add_argument("--tolerance-mw", type=float, default=0.01)
     arguments = parser.parse_args()
 
     try:
+        try:
+            prefix = Top(arguments.top).prefix
+        except TopError as error:
+            raise CannotRun(str(error))
         rows = read_table(arguments.table)
         resolver = None
         if arguments.netlist:
-            resolver = repair_resolver(*read_connectivity(arguments.netlist))
-        totals, parts, macro_counts = split(rows, resolver)
+            resolver = repair_resolver(*read_connectivity(arguments.netlist), prefix)
+        totals, parts, macro_counts = split(rows, resolver, prefix)
         total = write_groups(totals, parts, arguments.output, arguments.detail)
         expected = expected_total(arguments.expect_total) if arguments.expect_total else None
     except CannotRun as error:

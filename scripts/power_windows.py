@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of a csie netlist over windows of the workload run, from the netlist's own switching activity."""
+"""Power of a netlist of csie or a derivative such as csie16 over windows of the workload run, from the netlist's own
+switching activity."""
 
 import argparse
 import gzip
@@ -13,6 +14,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import power_groups  # noqa: E402
+from scan_shift import CannotRun as NetlistError, netlist_module  # noqa: E402
+from tops import Top, TopError  # noqa: E402
 
 BENCH = ROOT / "tb/csie_tb.sv"
 WINDOW_MODULE = ROOT / "tests/power/power_window.sv"
@@ -339,7 +342,7 @@ foreach library {{{libraries}}} {{
   read_liberty $library
 }}
 read_verilog {netlist}
-link_design csie
+link_design {top}
 {constraints}
 read_spef {spef}
 source {activity}
@@ -376,10 +379,10 @@ set_propagated_clock [all_clocks]
 """
 
 
-def write_sta_script(folder, libraries, netlist, spef, activity):
+def write_sta_script(folder, libraries, netlist, top, spef, activity):
     script = folder / "power.tcl"
     script.write_text(STA_SCRIPT.format(
-        libraries=" ".join(str(path) for path in libraries), netlist=Path(netlist).resolve(),
+        libraries=" ".join(str(path) for path in libraries), netlist=Path(netlist).resolve(), top=top,
         constraints=CLOCKS, spef=Path(spef).resolve(), activity=activity.resolve(),
         annotation=(folder / "annotation.txt").resolve(), table=(folder / "instances.tsv").resolve(),
         macro_loads=(folder / "macro_loads.tsv").resolve(),
@@ -465,6 +468,7 @@ def check_run(window, log_text):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
+    parser.add_argument("--top", default="csie", help="the macro, csie or csie16")
     parser.add_argument("--spef", required=True)
     parser.add_argument("--simulator", required=True,
                         help="build command with {files} (a file list) and {build} (its folder)")
@@ -494,6 +498,14 @@ def main():
         if len(set(names)) != len(names):
             raise CannotRun("two windows share a name")
 
+        try:
+            top = Top(arguments.top)
+            module = netlist_module(arguments.netlist)
+        except (TopError, NetlistError) as error:
+            raise CannotRun(str(error))
+        if module != top.name:
+            raise CannotRun(f"{arguments.netlist} is a netlist of {module}, not {top.name}")
+
         # cell models from the typical libraries
         begun = time.monotonic()
         libraries = tt_libraries(arguments.platform)
@@ -508,7 +520,7 @@ def main():
             if not Path(path).is_file():
                 raise CannotRun(f"missing {path}")
         list_file = build / "files.f"
-        list_file.write_text("\n".join(str(Path(path).resolve()) for path in files) + "\n")
+        list_file.write_text("\n".join(top.bench_defines + [str(Path(path).resolve()) for path in files]) + "\n")
         times.append(("cell models", time.monotonic() - begun))
 
         # build
@@ -573,7 +585,8 @@ def main():
             if share < arguments.min_annotated:
                 raise CannotRun(f"window {window['name']}: only {100 * share:.2f}% of the nets have activity, "
                                 f"{100 * arguments.min_annotated:.0f}% needed; see {folder / 'unannotated_nets.txt'}")
-            script = write_sta_script(folder, libraries, arguments.netlist, arguments.spef, folder / "activity.tcl")
+            script = write_sta_script(folder, libraries, arguments.netlist, top.name, arguments.spef,
+                                      folder / "activity.tcl")
             log = open(folder / "sta.log", "w")
             process = subprocess.Popen(f"{arguments.sta} -no_init -no_splash -exit {shlex.quote(str(script))}",
                                        shell=True, stdout=log, stderr=subprocess.STDOUT, cwd=folder)
@@ -598,12 +611,12 @@ def main():
             add_macro_switching(folder, window.pop("values"), nets, window["stop"] - window["start"])
 
         # groups
-        resolver = power_groups.repair_resolver(*power_groups.read_connectivity(arguments.netlist))
+        resolver = power_groups.repair_resolver(*power_groups.read_connectivity(arguments.netlist), top.prefix)
         summary = ["window\tstart_ns\tstop_ns\tclk_cycles\tstart_event\tstop_event\tnets_annotated"]
         for window in windows:
             folder = out / window["name"]
             rows = power_groups.read_table(folder / "instances.tsv")
-            totals, parts, _ = power_groups.split(rows, resolver)
+            totals, parts, _ = power_groups.split(rows, resolver, top.prefix)
             power_groups.write_groups(totals, parts, folder / "groups.tsv", folder / "groups_detail.tsv")
             cycles = (window["stop"] - window["start"]) / BENCH_PERIOD_NS
             summary.append(f"{window['name']}\t{window['start']}\t{window['stop']}\t{cycles:.0f}\t"

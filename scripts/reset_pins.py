@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Reset pin structure of a csie netlist: each reset pin reaches only its synchronizer, and no flop clears
-asynchronously."""
+"""Reset pin structure of a netlist of csie or a derivative such as csie16: each reset pin reaches only its
+synchronizer, and no flop clears asynchronously."""
 
 import argparse
 import re
 import sys
 from collections import defaultdict
 
-from scan_shift import CannotRun, read_netlist
+from scan_shift import CannotRun, netlist_module, read_netlist
+from tops import Top, TopError
 
 RESETS = {"rst_n": "u_sync.u_first", "axi_rst_n": "u_axi_sync.u_first"}
 SYNC_MASTER = re.compile(r"^DFFHQNx1_ASAP7_75t_R$")
@@ -58,11 +59,19 @@ def tie_nets(instances):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="synthesized, placed or routed flat netlist")
+    parser.add_argument("--top", default="csie", help="the macro, csie or csie16")
     parser.add_argument("--selftest-bad", action="store_true",
                         help="add a flop cleared from rst_n behind the netlist's back, which must fail")
     arguments = parser.parse_args()
 
     try:
+        try:
+            top = Top(arguments.top)
+        except TopError as error:
+            raise CannotRun(str(error))
+        module = netlist_module(arguments.netlist)
+        if module != top.name:
+            raise CannotRun(f"{arguments.netlist} is a netlist of {module}, not {top.name}")
         instances, assigns, _ = read_netlist(arguments.netlist)
     except CannotRun as error:
         print(f"FAIL reset pins cannot run: {error}")
@@ -78,9 +87,10 @@ def main():
     problems = []
 
     for port, first_stage in RESETS.items():
+        first_stage = top.prefix + first_stage
         found = reset_loads(port, instances, assigns, loads)
         expected = [entry for entry in found
-                    if entry[0].endswith(first_stage) and SYNC_MASTER.match(entry[1]) and entry[2] == "D"]
+                    if entry[0] == first_stage and SYNC_MASTER.match(entry[1]) and entry[2] == "D"]
         if len(expected) != 1 or len(found) != 1:
             shown = ", ".join(f"{inst}/{pin} ({master})" for inst, master, pin in found[:4]) or "nothing"
             problems.append(f"{port} reaches {len(found)} pins ({shown}), only D of {first_stage} expected")

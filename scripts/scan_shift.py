@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a csie netlist with stitched chains."""
+"""Scan shift simulation of a netlist of csie or a derivative such as csie16, with stitched chains."""
 
 import argparse
 import re
@@ -9,6 +9,8 @@ import sys
 import time
 from collections import defaultdict
 from pathlib import Path
+
+from tops import Top, TopError
 
 CHAINS = 16
 OVERLAP = 256
@@ -42,6 +44,19 @@ def tokens(text):
         if word.startswith("//") or word.startswith("/*"):
             continue
         yield word[1:] if word.startswith("\\") else word
+
+
+def netlist_module(path):
+    """Name of the first module of a netlist."""
+    try:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^\s*module\s+\\?([^\s(]+)", line)
+                if match:
+                    return match.group(1)
+    except OSError as error:
+        raise CannotRun(f"cannot read {path}: {error}")
+    raise CannotRun(f"no module in {path}")
 
 
 def read_netlist(path):
@@ -235,7 +250,7 @@ def trace_chains(instances, assigns):
 
 # simulation
 
-def prepare(netlist, platform, scratch, instances):
+def prepare(netlist, platform, scratch, instances, defines):
     """Scratch copy of the netlist on the kit's RVT models, which have the same function in every flavour."""
     text = Path(netlist).read_text()
     mapped = FLAVOUR.sub("_ASAP7_75t_R", text)
@@ -275,7 +290,7 @@ def prepare(netlist, platform, scratch, instances):
     files = [str(path.resolve()) for path in models + macros] + [str(delayed), str(target),
                                                                   str(Path(BENCH).resolve())]
     list_file = scratch / "files.f"
-    list_file.write_text("\n".join(files) + "\n")
+    list_file.write_text("\n".join(defines + files) + "\n")
     return list_file
 
 
@@ -344,6 +359,7 @@ def damage(netlist, scratch):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="netlist with stitched chains")
+    parser.add_argument("--top", default="csie", help="the macro, csie or csie16")
     parser.add_argument("--simulator", required=True,
                         help="command line with {files} (a file list), {top} and {cycles}, in four states")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
@@ -357,6 +373,13 @@ def main():
     scratch.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
     try:
+        try:
+            top = Top(arguments.top)
+        except TopError as error:
+            raise CannotRun(str(error))
+        module = netlist_module(arguments.netlist)
+        if module != top.name:
+            raise CannotRun(f"{arguments.netlist} is a netlist of {module}, not {top.name}")
         instances, assigns, ports = read_netlist(arguments.netlist)
         for port in ("scan_in", "scan_out", "scan_en"):
             if port not in ports:
@@ -372,7 +395,7 @@ def main():
         print(f"traced {CHAINS} chains over {flop_count} scan flops in {time.monotonic() - start:.1f} s")
 
         simulated = damage(arguments.netlist, scratch) if arguments.selftest_bad else arguments.netlist
-        list_file = prepare(simulated, arguments.platform, scratch, instances)
+        list_file = prepare(simulated, arguments.platform, scratch, instances, top.bench_defines)
         cycles = max(chain["length"] for chain in chains) + OVERLAP + 16
         command = arguments.simulator.format(files=shlex.quote(str(list_file)), top=TOP, cycles=cycles)
         begun = time.monotonic()

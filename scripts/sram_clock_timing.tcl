@@ -22,6 +22,7 @@ set sdc [need SDC]
 set platform_dir [need PLATFORM_DIR]
 set corner [need CORNER]
 set out_file [need OUT]
+set top [need TOP]
 foreach file [list $netlist $spef $sdc] {
   if {![file readable $file]} {
     error "cannot read $file"
@@ -43,7 +44,7 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128} {
   read_liberty $lib_dir/$macro.lib
 }
 read_verilog $netlist
-link_design csie
+link_design $top
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]

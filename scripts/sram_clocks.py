@@ -2,7 +2,6 @@
 """Clock-pin activity of the SRAM macros in the workload run of the testbench, RTL or netlist."""
 
 import argparse
-import json
 import os
 import re
 import shlex
@@ -12,7 +11,9 @@ import sys
 import time
 from pathlib import Path
 
-from scan_shift import CELL_MODELS, FLAVOUR, MODEL_FILES, PHYSICAL_MODELS
+from scan_shift import CELL_MODELS, FLAVOUR, MODEL_FILES, PHYSICAL_MODELS, netlist_module
+from scan_shift import CannotRun as NetlistError
+from tops import Top, TopError
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = ROOT / "tb/csie_tb.sv"
@@ -22,7 +23,8 @@ KIT_CELLS = ROOT / "tb/kit_cells.v"
 PLUSARGS = "+test=workload +period_ns=0.7407"
 PHASES = ["idle", "accumulate", "beam", "delay", "report", "readback"]
 PINS = {"regfile": ["rclk", "wclk"], "ram": ["clk"]}
-EXPECTED = {"regfile": 12, "ram": 4}
+# SRAMs of each kind: a register file a lane, and the four subband RAMs
+SUBBAND_RAMS = 4
 COUNTS = ["cycles", "access", "unknown", "rises", "with_access", "without_access", "access_without_rise"]
 SRAM_LINE = re.compile(r"^SRAM_CLOCKS (regfile|ram) (\w+) (\w+) " +
                        " ".join(rf"{name} (\d+)" for name in COUNTS) + r" (.+)$")
@@ -39,12 +41,11 @@ class CannotRun(Exception):
 
 # sources
 
-def rtl_files(arguments):
+def rtl_files(arguments, top):
     if len(arguments) == 1 and Path(arguments[0]).is_dir():
         folder = Path(arguments[0])
-        design = json.loads((ROOT / "design.json").read_text())
         ordered = []
-        for name in design["files"]:
+        for name in top.design["files"]:
             path = folder / Path(name).name
             if not path.is_file():
                 raise CannotRun(f"{folder} has no {Path(name).name}")
@@ -158,9 +159,9 @@ def read_lines(lines, phases):
     return counts, kinds, phase_cycles, problems
 
 
-def completeness(counts, kinds, phase_cycles, phases, rtl_mode):
+def completeness(counts, kinds, phase_cycles, phases, rtl_mode, expected):
     problems = []
-    for kind, number in EXPECTED.items():
+    for kind, number in expected.items():
         found = sum(1 for value in kinds.values() if value == kind)
         if found != number:
             problems.append(f"{found} {kind} SRAMs reported, {number} expected")
@@ -219,14 +220,14 @@ def write_table(rows, path):
     Path(path).write_text("\n".join(lines) + "\n")
 
 
-def summarize(rows, phases, source, timing):
+def summarize(rows, phases, source, timing, expected):
     lines = [f"SRAM clock pins in the workload run of {source}", ""]
     lines.append(timing)
     lines.append("")
     header = f"{'kind':8s} {'phase':11s} {'SRAMs':>5s} {'cycles':>8s} {'access':>9s} {'rises':>9s} " \
              f"{'no access':>9s} {'no rise':>7s} {'wasted':>7s}"
     lines.append(header)
-    for kind in EXPECTED:
+    for kind in expected:
         for phase in phases + (["total"] if len(phases) > 1 else []):
             chosen = [row for row in rows if row["kind"] == kind and (phase == "total" or row["phase"] == phase)]
             if not chosen:
@@ -274,8 +275,9 @@ def main():
                                             "(missing lines, a crash, a time-out or a failing testbench).")
     design = parser.add_mutually_exclusive_group(required=True)
     design.add_argument("--rtl", nargs="+", metavar="FILE",
-                        help="RTL files in compile order, or one folder, read in the order of design.json")
-    design.add_argument("--netlist", help="flat netlist of csie, simulated on the platform's cell models")
+                        help="RTL files in compile order, or one folder, read in the order of the top's design file")
+    design.add_argument("--netlist", help="flat netlist of the top, simulated on the platform's cell models")
+    parser.add_argument("--top", default="csie", help="the macro, csie or csie16")
     parser.add_argument("--cells", default=str(KIT_CELLS), help="models of the kit cells that the RTL instantiates")
     parser.add_argument("--platform", help="the kit's platform folder, for a netlist")
     parser.add_argument("--build", help="compile command with {files} (a file list), {top} and {build} (a folder)")
@@ -300,18 +302,32 @@ def main():
     start = time.monotonic()
 
     try:
+        try:
+            top = Top(arguments.top)
+        except TopError as error:
+            raise CannotRun(str(error))
+        expected = {"regfile": top.lane_count, "ram": SUBBAND_RAMS}
         if rtl_mode:
-            sources = rtl_files(arguments.rtl)
+            sources = rtl_files(arguments.rtl, top)
+            if not any(path.name == f"{top.name}.sv" for path in sources):
+                raise CannotRun(f"no {top.name}.sv among the RTL files")
             cells = Path(arguments.cells)
             if not cells.is_file():
                 raise CannotRun(f"missing cell models {cells}")
             macros = sorted((ROOT / "tb/macros").glob("*.v"))
             files = sources + macros + [cells]
-            defines = ["+define+SRAM_CLOCKS_PHASES"]
+            # the phase monitor binds into csie, which csie16 holds as u_csie
+            defines = ["+define+SRAM_CLOCKS_PHASES", f"+define+SRAM_CLOCKS_DUT={top.core_scope('csie_tb.dut')}"]
             source = "the RTL in " + (arguments.rtl[0] if len(arguments.rtl) == 1 else str(sources[0].parent))
         else:
             if not arguments.platform:
                 raise CannotRun("a netlist needs --platform")
+            try:
+                module = netlist_module(arguments.netlist)
+            except NetlistError as error:
+                raise CannotRun(str(error))
+            if module != top.name:
+                raise CannotRun(f"{arguments.netlist} is a netlist of {module}, not {top.name}")
             files, flop_kinds = netlist_files(arguments.netlist, arguments.platform, scratch)
             defines = []
             source = f"the netlist {arguments.netlist}"
@@ -323,7 +339,8 @@ def main():
             raise CannotRun(f"missing test cases {arguments.cases}")
         files = files + [MONITOR, BENCH]
         list_file = scratch / "files.f"
-        list_file.write_text("\n".join(defines + [str(Path(path).resolve()) for path in files]) + "\n")
+        list_file.write_text("\n".join(top.bench_defines + defines + [str(Path(path).resolve()) for path in files])
+                             + "\n")
 
         build = scratch / "build"
         fields = {"files": shlex.quote(str(list_file)), "top": TOP, "build": shlex.quote(str(build)),
@@ -347,7 +364,7 @@ def main():
             raise CannotRun(f"the testbench did not pass (exit {status}):\n" + "\n".join(shown))
 
         counts, kinds, phase_cycles, problems = read_lines(lines, phases)
-        problems += completeness(counts, kinds, phase_cycles, phases, rtl_mode)
+        problems += completeness(counts, kinds, phase_cycles, phases, rtl_mode, expected)
         if problems:
             raise CannotRun("incomplete monitor output:\n" + "\n".join(f"  {problem}" for problem in problems[:12]))
     except (CannotRun, OSError, ValueError) as error:
@@ -358,7 +375,7 @@ def main():
     write_table(rows, table)
     timing = (f"compile {compile_seconds:.0f} s, run {run_seconds:.0f} s, "
               f"{ended[0] if ended else 'no end cycle printed'}")
-    report = summarize(rows, phases, source, timing)
+    report = summarize(rows, phases, source, timing, expected)
 
     # judged per clock pin over the whole run
     tolerated = 0

@@ -26,6 +26,7 @@ set spef [need SPEF]
 set sdc [need SDC]
 set platform_dir [need PLATFORM_DIR]
 set settings [need SETTINGS]
+set top [need TOP]
 set limit [expr {[info exists ::env(BALANCE_LIMIT_PS)] ? $::env(BALANCE_LIMIT_PS) : 120.0}]
 # SELFTEST_BAD=1 damages one path, which must fail the check
 set damage [expr {[info exists ::env(SELFTEST_BAD)] && $::env(SELFTEST_BAD) eq "1"}]
@@ -35,13 +36,23 @@ foreach file [list $netlist $spef $sdc $settings] {
   }
 }
 
-# stage registers and lane memories, as the layout flow names them
-set handle [open $settings]
-set text [read $handle]
-close $handle
-if {![regexp {set lane_stage_registers \{(.*?)\n\}} $text -> stage_table]
-    || ![regexp {set lane_ram_pattern \{([^\}]*)\}} $text -> ram_pattern]} {
-  fail "no lane_stage_registers or lane_ram_pattern in $settings"
+# stage registers, lane memories and lane count, as the layout flow names them; the macro's own settings file
+# beside the flow settings overrides them, as settings.tcl sources it
+set settings_files [list $settings]
+set override [file join [file dirname $settings] settings_$top.tcl]
+if {[file exists $override]} {
+  lappend settings_files $override
+}
+foreach file $settings_files {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  regexp {\nset lane_stage_registers \{(.*?)\n\}} $text -> stage_table
+  regexp {\nset lane_ram_pattern \{([^\}]*)\}} $text -> ram_pattern
+  regexp {\nset lane_count (\d+)} $text -> lane_count
+}
+if {![info exists stage_table] || ![info exists ram_pattern] || ![info exists lane_count]} {
+  fail "no lane_stage_registers, lane_ram_pattern or lane_count in $settings_files"
 }
 
 # slow corner libraries
@@ -61,7 +72,7 @@ foreach macro {fakeregfile_64x64 fakeregfile_128x64 fakeram_256x128} {
 
 # design, constraints and parasitics
 read_verilog $netlist
-link_design csie
+link_design $top
 read_sdc $sdc
 # a netlist without its clock tree is timed on ideal clocks
 if {[info exists ::env(IDEAL_CLOCKS)] && $::env(IDEAL_CLOCKS) eq "1"} {
@@ -208,6 +219,13 @@ foreach stage $stages {
   }
 }
 set lanes [lsort -integer $lanes]
+set expected_lanes {}
+for {set lane 0} {$lane < $lane_count} {incr lane} {
+  lappend expected_lanes $lane
+}
+if {$lanes ne $expected_lanes} {
+  fail "paths found in lanes $lanes, $lane_count lanes expected"
+}
 
 # per lane
 puts ""

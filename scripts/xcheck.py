@@ -9,6 +9,8 @@ import sys
 import time
 from pathlib import Path
 
+from tops import Top, TopError
+
 BENCH = "tests/xcheck/csie_xcheck_tb.sv"
 TOP = "csie_xcheck_tb"
 SEQUENTIAL_MODEL = "verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -48,6 +50,7 @@ def main():
                         help="command line with {files} (a file list) and {top}, run in four states")
     parser.add_argument("--platform", required=True, help="the kit's platform folder")
     parser.add_argument("--scratch", required=True)
+    parser.add_argument("--top", default="csie", help="the macro, csie or csie16")
     parser.add_argument("--fault", help="patch of the RTL that the bench must catch")
     parser.add_argument("--timeout", type=int, default=600)
     arguments = parser.parse_args()
@@ -55,13 +58,17 @@ def main():
     scratch = Path(arguments.scratch)
     scratch.mkdir(parents=True, exist_ok=True)
     try:
+        top = Top(arguments.top)
         rtl = prepare_fault(arguments.fault, scratch) if arguments.fault else Path("rtl")
         files = file_list(rtl, arguments.platform)
-    except (OSError, RuntimeError) as error:
+    except (OSError, RuntimeError, TopError) as error:
         print(f"FAIL four-state check cannot run: {error}")
         return 1
+    if not any(Path(path).name == f"{top.name}.sv" for path in files):
+        print(f"FAIL four-state check cannot run: no {top.name}.sv in {rtl}")
+        return 1
     list_file = scratch / "files.f"
-    list_file.write_text("\n".join(files) + "\n")
+    list_file.write_text("\n".join(top.bench_defines + files) + "\n")
 
     command = arguments.simulator.format(files=shlex.quote(str(list_file)), top=TOP)
     start = time.monotonic()

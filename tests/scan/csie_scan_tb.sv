@@ -42,7 +42,12 @@ module csie_scan_tb;
   wire irq;
   wire [15:0] scan_out;
 
+  // csie, or csie16 with CSIE_DUT_CSIE16 defined
+`ifdef CSIE_DUT_CSIE16
+  csie16 dut (.*);
+`else
   csie dut (.*);
+`endif
 
   // both clocks run at the shift rate, in phase
   always #(SHIFT_PERIOD / 2.0) begin

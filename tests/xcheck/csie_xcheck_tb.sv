@@ -43,7 +43,12 @@ module csie_xcheck_tb;
   logic irq;
   logic [15:0] scan_out;
 
+  // csie, or csie16 with CSIE_DUT_CSIE16 defined
+`ifdef CSIE_DUT_CSIE16
+  csie16 dut (.*);
+`else
   csie dut (.*);
+`endif
 
   // axi_clk is clk divided by two with rising edges aligned
   always #(CLK_PERIOD / 2.0) clk = ~clk;
