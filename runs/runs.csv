@@ -32,3 +32,9 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 16_release_1_1,79840,sign-off,7.0,0.0,3.4,0,0,68.1,14764.0
 17_power_recovery,78777,sign-off,5.4,0.0,2.8,0,0,68.0,14771.0
 18_release_1_2,78777,sign-off,4.9,0.0,2.6,0,0,68.1,14777.6
+19_csie16_placement,84429,floorplan,,,,,not run,62.0,13943.7
+19_csie16_placement,84429,placed without spare gates on csie's grid,25.9,0.0,-7.3,not run,not run,,
+19_csie16_placement,84429,placed with spare gates,25.0,0.0,-7.8,not run,not run,65,
+20_csie16_first_pass,84429,global route,-45.2,-441.6,5.0,435,not run,67,
+20_csie16_first_pass,84429,routed after eco,1.9,0.0,4.0,0,0,68,
+20_csie16_first_pass,84429,sign-off,6.3,0.0,2.6,0,0,67.6,15897.1
