@@ -7,8 +7,7 @@ import re
 import sys
 from collections import defaultdict
 
-from scan_shift import CannotRun, netlist_module, read_netlist
-from tops import Top, TopError
+from scan_shift import CannotRun, netlist_top, read_netlist
 
 RESETS = {"rst_n": "u_sync.u_first", "axi_rst_n": "u_axi_sync.u_first"}
 SYNC_MASTER = re.compile(r"^DFFHQNx1_ASAP7_75t_R$")
@@ -65,13 +64,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        try:
-            top = Top(arguments.top)
-        except TopError as error:
-            raise CannotRun(str(error))
-        module = netlist_module(arguments.netlist)
-        if module != top.name:
-            raise CannotRun(f"{arguments.netlist} is a netlist of {module}, not {top.name}")
+        top = netlist_top(arguments.top, arguments.netlist)
         instances, assigns, _ = read_netlist(arguments.netlist)
     except CannotRun as error:
         print(f"FAIL reset pins cannot run: {error}")

@@ -59,6 +59,18 @@ def netlist_module(path):
     raise CannotRun(f"no module in {path}")
 
 
+
+def netlist_top(name, netlist):
+    """The macro of that name, which must be the module of the netlist."""
+    try:
+        top = Top(name)
+    except TopError as error:
+        raise CannotRun(str(error))
+    module = netlist_module(netlist)
+    if module != top.name:
+        raise CannotRun(f"{netlist} is a netlist of {module}, not {top.name}")
+    return top
+
 def read_netlist(path):
     try:
         text = Path(path).read_text()
@@ -373,13 +385,7 @@ def main():
     scratch.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
     try:
-        try:
-            top = Top(arguments.top)
-        except TopError as error:
-            raise CannotRun(str(error))
-        module = netlist_module(arguments.netlist)
-        if module != top.name:
-            raise CannotRun(f"{arguments.netlist} is a netlist of {module}, not {top.name}")
+        top = netlist_top(arguments.top, arguments.netlist)
         instances, assigns, ports = read_netlist(arguments.netlist)
         for port in ("scan_in", "scan_out", "scan_en"):
             if port not in ports:
