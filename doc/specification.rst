@@ -749,6 +749,19 @@ well. M8 and M9 carry no signals, so the denser mesh costs no routing
 tracks, and M7 is left at 10.8 um. The drop at the accumulate power of the
 routed layout is given in run 20.
 
+In csie16 the four subband SRAMs take their selects from registered state
+flags rather than from the decoded occasion state. The sequencer keeps a
+set of four flags for each SRAM (subband data, report, delay, accumulate),
+loaded from the next state, so that each set equals the decoded state
+register in every cycle. Each SRAM's chip enable, write enable, address and
+write data are then an AND-OR of the three engines' outputs with its own
+flags. Placement puts each set beside its SRAM, about 110 um from the
+sequencer on the spine, where a decoded select had one cycle for the whole
+distance and missed by 45.2 ps at global route (run 20). The parameter
+SB_SELECT_REGISTERED of csie chooses this form. csie keeps it at 0, and its
+synthesized netlist is unchanged. csie16's synthesis with the flags has
+84,778 cells (run 21), against 84,429 when its outline was frozen.
+
 csie16 holds spare gates for later metal-only fixes, placed after the first
 global placement in every lane pair and unit region with at least 200
 cells. A group holds a tie-low cell, which drives every input of the group,

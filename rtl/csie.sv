@@ -1,5 +1,7 @@
 module csie #(
-  parameter int LANES = 12
+  parameter int LANES = 12,
+  // subband memory selects from registered state flags (csie16) rather than decoded from the state
+  parameter bit SB_SELECT_REGISTERED = 1'b0
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -85,6 +87,7 @@ module csie #(
   logic         arm_load;
   logic         first_beat;
   logic [2:0]   core_state;
+  logic [15:0]  core_select;
   logic         core_ready;
   logic         len_error;
   logic         occ_done;
@@ -279,7 +282,8 @@ module csie #(
   logic                 quant_done;
 
   csie_sequencer #(
-    .LANES (LANES)
+    .LANES            (LANES),
+    .SELECT_REGISTERS (SB_SELECT_REGISTERED)
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (rst_sync_n),
@@ -294,6 +298,7 @@ module csie #(
     .cfg_num_delays (cfg_num_delays),
     .cfg_n_sb       (cfg_n_sb),
     .core_state     (core_state),
+    .core_select    (core_select),
     .core_ready     (core_ready),
     .prb_start      (prb_start),
     .n_prb          (n_prb),
@@ -547,30 +552,47 @@ module csie #(
   logic [31:0]  sb_addr;
   logic [511:0] sb_wdata;
 
-  always_comb begin
-    sb_ce = '0;
-    sb_we = '0;
-    sb_addr = subband_addr;
-    sb_wdata = subband_wdata;
-    case (core_state)
-      ACCUMULATE: begin
-        sb_ce = subband_ce;
-        sb_we = subband_we;
+  if (SB_SELECT_REGISTERED) begin : g_sb_select
+    // each memory's own flags {subband data, report, delay, accumulate}, equal to the decoded state
+    always_comb
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        sb_ce[antenna] = core_select[4*antenna] & subband_ce[antenna] | core_select[4*antenna+1] & delay_ce[antenna]
+                       | core_select[4*antenna+2] & quant_ce[antenna];
+        sb_we[antenna] = core_select[4*antenna] & subband_we[antenna] | core_select[4*antenna+1] & delay_we[antenna]
+                       | core_select[4*antenna+2] & quant_we[antenna];
+        sb_addr[8*antenna +: 8] = {8{core_select[4*antenna+3]}} & subband_addr[8*antenna +: 8]
+                                | {8{core_select[4*antenna+1]}} & delay_addr[8*antenna +: 8]
+                                | {8{core_select[4*antenna+2]}} & quant_addr[8*antenna +: 8];
+        sb_wdata[128*antenna +: 128] = {128{core_select[4*antenna+3]}} & subband_wdata[128*antenna +: 128]
+                                     | {128{core_select[4*antenna+1]}} & delay_wdata[128*antenna +: 128]
+                                     | {128{core_select[4*antenna+2]}} & quant_wdata[128*antenna +: 128];
       end
-      DELAY: begin
-        sb_ce = delay_ce;
-        sb_we = delay_we;
-        sb_addr = delay_addr;
-        sb_wdata = delay_wdata;
-      end
-      REPORT: begin
-        sb_ce = quant_ce;
-        sb_we = quant_we;
-        sb_addr = quant_addr;
-        sb_wdata = quant_wdata;
-      end
-      default: ;
-    endcase
+  end else begin : g_sb_decode
+    always_comb begin
+      sb_ce = '0;
+      sb_we = '0;
+      sb_addr = subband_addr;
+      sb_wdata = subband_wdata;
+      case (core_state)
+        ACCUMULATE: begin
+          sb_ce = subband_ce;
+          sb_we = subband_we;
+        end
+        DELAY: begin
+          sb_ce = delay_ce;
+          sb_we = delay_we;
+          sb_addr = delay_addr;
+          sb_wdata = delay_wdata;
+        end
+        REPORT: begin
+          sb_ce = quant_ce;
+          sb_we = quant_we;
+          sb_addr = quant_addr;
+          sb_wdata = quant_wdata;
+        end
+        default: ;
+      endcase
+    end
   end
 
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_subband_ram

@@ -39,7 +39,8 @@ module csie16 (
 );
 
   csie #(
-    .LANES (16)
+    .LANES                (16),
+    .SB_SELECT_REGISTERED (1'b1)
   ) u_csie (
     .clk           (clk),
     .axi_clk       (axi_clk),

@@ -1,5 +1,6 @@
 module csie_sequencer #(
   parameter int LANES = 16,
+  parameter bit SELECT_REGISTERS = 1'b0,
   localparam int SLOT_BITS = (LANES == 8) ? 7 : 6
 ) (
   input  logic                 clk,
@@ -15,6 +16,7 @@ module csie_sequencer #(
   input  logic [2:0]           cfg_num_delays,
   input  logic [4:0]           cfg_n_sb,
   output logic [2:0]           core_state,
+  output logic [15:0]          core_select,
   output logic                 core_ready,
   output logic [8:0]           prb_start,
   output logic [8:0]           n_prb,
@@ -179,6 +181,50 @@ module csie_sequencer #(
         default: state <= IDLE;
       endcase
     end
+  end
+
+  // Registered state flags for the subband memories' selects, one set for each memory, loaded from the next state
+  // so that they equal the decoded state register in every cycle: {subband data, report, delay, accumulate}. Each
+  // set is kept apart so that placement can put it beside its memory.
+  if (SELECT_REGISTERS) begin : g_select
+    logic [2:0] next_state;
+
+    always_comb begin
+      next_state = state;
+      case (state)
+        IDLE:
+          if (first_beat)
+            next_state = ACCUMULATE;
+        ACCUMULATE:
+          if (!(zero_pending | vectors_left | ctrl_valid) && drain_count == DRAIN_CYCLES && !subband_busy)
+            next_state = BEAM;
+        BEAM:
+          if (beam_done)
+            next_state = DELAY;
+        DELAY:
+          if (delay_done)
+            next_state = REPORT;
+        REPORT:
+          if (quant_done)
+            next_state = IDLE;
+        default: next_state = IDLE;
+      endcase
+    end
+
+    for (genvar memory = 0; memory < 4; memory++) begin : g_memory
+      (* keep *) logic [3:0] flags;
+
+      always_ff @(posedge clk)
+        if (!rst_n)
+          flags <= 4'b1000;
+        else
+          flags <= {next_state != DELAY && next_state != REPORT, next_state == REPORT, next_state == DELAY,
+                    next_state == ACCUMULATE};
+
+      assign core_select[4*memory +: 4] = flags;
+    end
+  end else begin : g_no_select
+    assign core_select = '0;
   end
 
 endmodule
