@@ -71,3 +71,8 @@ max = 584000
 figure = "occasion_cycles"
 value = "bench_occasion_cycles"
 max = 36500
+
+# outline frozen with the rtl: 250.884 x 156.870 um, 1.6:1, 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 39357
