@@ -203,3 +203,53 @@ proc clone_registers {patterns limit report_file} {
     error "clone: no register matches $patterns"
   }
 }
+
+# Every matched register with more loads than the bound must end as exactly as many copies as its loads need, each
+# copy with no more than the bound, and a register that every lane reads needs copies for the lane count at least.
+proc check_clone_counts {patterns limit lane_patterns lanes} {
+  set block [ord::get_db_block]
+  set size [expr {$limit - 1}]
+  set copies [dict create]
+  foreach inst [$block getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set name [$inst getName]
+    set original [regsub {_clone\d+$} $name ""]
+    foreach pattern $patterns {
+      if {[string match $pattern $original]} {
+        dict lappend copies $original $inst
+        break
+      }
+    }
+  }
+  set problems {}
+  set lane_copies [expr {($lanes + $size - 1) / $size}]
+  dict for {original insts} $copies {
+    set loads 0
+    set port 0
+    foreach inst $insts {
+      set leaves [lindex [register_loads $inst] 0]
+      if {[lsearch -index 0 $leaves port] >= 0} {
+        set port 1
+      }
+      if {[llength $leaves] > $size && !$port} {
+        lappend problems "[$inst getName] drives [llength $leaves] loads"
+      }
+      incr loads [llength $leaves]
+    }
+    set need [expr {$port ? 1 : max(1, ($loads + $size - 1) / $size)}]
+    if {[llength $insts] != $need} {
+      lappend problems "$original has [llength $insts] copies for $loads loads, which need $need"
+    }
+    foreach pattern $lane_patterns {
+      if {[string match $pattern $original] && [llength $insts] < $lane_copies} {
+        lappend problems "$original has [llength $insts] copies for $lanes lanes, which need $lane_copies"
+      }
+    }
+  }
+  if {[llength $problems] > 0} {
+    error "clone: [llength $problems] counts differ: [join [lrange $problems 0 9] {; }]"
+  }
+  puts "clone: counts checked on [dict size $copies] registers and their copies"
+}

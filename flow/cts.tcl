@@ -185,18 +185,25 @@ set fed_nets {}
 foreach entry $memory_gate_roots {
   lassign $entry gate root
   lassign [centre_of [$gate getBBox]] x y
+  # once every leaf net feeds a gate, gates share them
   set leaves {}
-  foreach leaf [leaf_buffers $root] {
-    set net [[buffer_input $leaf] getNet]
-    if {[$net getName] in $fed_nets} {
-      continue
+  foreach shared {0 1} {
+    foreach leaf [leaf_buffers $root] {
+      set net [[buffer_input $leaf] getNet]
+      if {!$shared && [$net getName] in $fed_nets} {
+        continue
+      }
+      lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
+      set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
+      lappend leaves [list $leaf $distance [slow_rise [get_pins [$leaf getName]/A]]]
     }
-    lassign [centre_of [$leaf getBBox]] leaf_x leaf_y
-    set distance [expr {double(abs($leaf_x - $x) + abs($leaf_y - $y)) / $dbu}]
-    lappend leaves [list $leaf $distance [slow_rise [get_pins [$leaf getName]/A]]]
+    if {[llength $leaves] > 0} {
+      break
+    }
+    puts "cts: every leaf net below [$root getName] feeds a gate, so [$gate getName] shares one"
   }
   if {[llength $leaves] == 0} {
-    error "cts: no free leaf buffer below [$root getName]"
+    error "cts: no leaf buffer below [$root getName]"
   }
   set nearest [lindex [lsort -real -index 1 $leaves] 0]
   set near {}
@@ -222,6 +229,37 @@ foreach entry $memory_gate_roots {
   }
   lassign $best leaf distance input_arrival arrival
   set net [[buffer_input $leaf] getNet]
+
+  # A gate far from every free leaf reaches its memory late, which costs hold buffers on the memory's inputs and
+  # their delay against setup. Where the macro allows it, the nets one level above the trial leaves are tried as
+  # well, and the net that brings the gate's output nearest the registers' mean arrival is kept.
+  if {$memory_feed_up && $arrival > [mean_clock_arrival [$root getName] ss] + $memory_feed_late} {
+    set target [mean_clock_arrival [$root getName] ss]
+    set error [expr {abs($arrival - $target)}]
+    foreach trial $trials {
+      set parent ""
+      foreach iterm [[[buffer_input [lindex $trial 0]] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set parent [$iterm getInst]
+        }
+      }
+      if {$parent eq "" || ![is_tree_buffer $parent]} {
+        continue
+      }
+      set parent_net [[buffer_input $parent] getNet]
+      [$gate findITerm CLK] connect $parent_net
+      estimate_parasitics -placement
+      set parent_arrival [slow_rise $output]
+      [$gate findITerm CLK] disconnect
+      puts [format "cts: [$gate getName] tried above [$parent getName], output at %.1f ps" $parent_arrival]
+      if {abs($parent_arrival - $target) < $error} {
+        set error [expr {abs($parent_arrival - $target)}]
+        set net $parent_net
+        set arrival $parent_arrival
+        set leaf $parent
+      }
+    }
+  }
   [$gate findITerm CLK] connect $net
   lappend fed_nets [$net getName]
   estimate_parasitics -placement
@@ -297,7 +335,7 @@ report_clock_arrivals $summary
 
 # repair at both corners
 set hold_margin 5
-repair_outside_loops -setup -setup_margin 0
+repair_outside_loops -setup -setup_margin $repair_setup_margin
 pad_accumulate_branches $hold_margin {estimate_parasitics -placement}
 repair_outside_loops -hold -hold_margin $hold_margin
 detailed_placement

@@ -18,7 +18,7 @@ report_corner_slack $summary "global route"
 set hold_margin 5
 global_route -start_incremental
 repair_design
-repair_outside_loops -setup -setup_margin 0
+repair_outside_loops -setup -setup_margin $repair_setup_margin
 pad_accumulate_branches $hold_margin {estimate_parasitics -global_routing}
 repair_outside_loops -hold -hold_margin $hold_margin
 detailed_placement

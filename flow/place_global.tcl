@@ -11,6 +11,7 @@ global_placement -density $place_density
 
 # copies of wide registers, then scan chains by location
 clone_registers $clone_register_patterns $clone_fanout_limit $reports_dir/clones.txt
+check_clone_counts $clone_register_patterns $clone_fanout_limit $clone_lane_patterns $lane_count
 stitch_scan_chains $reports_dir/scan_chains.txt
 
 # spare gates, where the macro has them

@@ -79,6 +79,11 @@ set pdn_mesh_pitch 21.6
 # clock trees: buffers at the earlier tree's root until the mean arrivals at SS are within the tolerance
 set balance_buffer BUFx12f_ASAP7_75t_L
 set balance_tolerance 6.0
+# setup repair after the tree and at global route aims at met timing, with no margin
+set repair_setup_margin 0
+# memory clock gates are fed from leaf nets only
+set memory_feed_up 0
+set memory_feed_late 10.0
 
 # pins
 set pin_layers {M5 M7}
@@ -100,6 +105,8 @@ set clock_layers M4-M7
 set place_density [setting PLACE_DENSITY 0.60]
 set clone_fanout_limit 16
 set clone_register_patterns [setting CLONE_REGISTERS {u_vector.broadcast* u_sequencer.*}]
+# registers that every lane reads on a pin of its own
+set clone_lane_patterns {u_vector.broadcast* u_sequencer.ctrl_slot* u_sequencer.ctrl_clear*}
 set name_prefix {}
 
 # spare gates by unit region, none in csie's release 1.2 layout

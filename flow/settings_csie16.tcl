@@ -20,9 +20,20 @@ set pdn_mesh_pitch 10.8
 
 # clock trees: one more balance buffer leaves axi_clk 8.3 ps late against 7.2 ps early without it
 set balance_tolerance 8.0
+# Setup repair after the tree and at global route keeps 15 ps. With none, runs 21a to 21c came out of detailed
+# routing between +0.4 and +14.7 ps, with no link to their repaired slack at global route (-38.8 to +10.3 ps).
+set repair_setup_margin 15.0
+# memory clock gates far from every free leaf may be fed from a level above (run 21: the corner subband memories'
+# gates stood 75 to 175 um from the nearest one)
+set memory_feed_up 1
 
 # placement
-set clone_register_patterns [setting CLONE_REGISTERS {u_csie.u_vector.broadcast* u_csie.u_sequencer.*}]
+# The lanes' one-hot operand selects each drive 60 to 90 operand muxes through two buffer levels (about 180 ps),
+# the longest lane paths at global route in runs 20 and 21, so they are copied as well.
+set clone_register_patterns [setting CLONE_REGISTERS {u_csie.u_vector.broadcast* u_csie.u_sequencer.*
+  u_csie.g_lane*.u_lane.first_low_q* u_csie.g_lane*.u_lane.first_high_q* u_csie.g_lane*.u_lane.second_low_q*
+  u_csie.g_lane*.u_lane.second_high_q*}]
+set clone_lane_patterns {u_csie.u_vector.broadcast* u_csie.u_sequencer.ctrl_slot* u_csie.u_sequencer.ctrl_clear*}
 set spare_fraction 0.01
 
 # leakage recovery counts the drivers of side inputs, which the spare cells need, and lets an endpoint that already
