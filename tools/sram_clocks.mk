@@ -32,7 +32,9 @@ ifeq ($(SRAM_CLOCKS_SELFTEST_RTL),)
 	git cat-file -e $(SRAM_CLOCKS_UNGATED_COMMIT)^{commit} 2>/dev/null || \
 	    { test "$$(git rev-parse --is-shallow-repository)" = true && git fetch -q --unshallow; } || true
 	git archive $(SRAM_CLOCKS_UNGATED_COMMIT) rtl | tar -x -C $(BUILD)/rtl_1_1
-	test -f $(BUILD)/rtl_1_1/rtl/$(TOP).sv || cp rtl/$(TOP).sv $(BUILD)/rtl_1_1/rtl/
+	# csie16's top, which release 1.1 lacks, without the parameter that release 1.1's csie lacks too
+	test -f $(BUILD)/rtl_1_1/rtl/$(TOP).sv || \
+	    perl -0pe "s/,\s*\.SB_SELECT_REGISTERED\s*\(1'b1\)//" rtl/$(TOP).sv > $(BUILD)/rtl_1_1/rtl/$(TOP).sv
 endif
 	$(SRAM_CLOCKS) --rtl $(or $(SRAM_CLOCKS_SELFTEST_RTL),$(BUILD)/rtl_1_1/rtl) \
 	    --scratch $(CHECK_OUT)/sram_clocks_selftest; status=$$?; \
