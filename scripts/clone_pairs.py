@@ -103,6 +103,13 @@ class Drivers:
                 if output is not None:
                     self.gates[output] = name
                     self.driven[output].append(name)
+        # tie cells stand for their constant: repair gives each load of a constant its own tie cell
+        self.ties = {}
+        for name, (master, pins) in instances.items():
+            for tie, pin, value in (("TIELO", "L", "constant 0"), ("TIEHI", "H", "constant 1")):
+                if master.startswith(tie) and pins.get(pin) is not None:
+                    self.ties[pins[pin]] = value
+                    self.driven[pins[pin]].append(name)
         self.assigned = defaultdict(list)
         for left, right in assigns:
             self.assigned[left].append(right)
@@ -120,6 +127,8 @@ class Drivers:
             if self.assigned[net]:
                 net = self.assigned[net][0]
                 continue
+            if net in self.ties:
+                return self.ties[net], parity, None
             gate = self.gates.get(net)
             if gate is None:
                 return net, parity, None
