@@ -60,6 +60,9 @@ check: $(PNR)/3_place.odb
 	    fi; \
 	    grep "^mutant\|^FAIL" $(PNR)/logs/check_$$mutant.log; \
 	done
+	$(PNR_ENV) $(PNR_RUN) flow/clone_selftest.tcl > $(PNR)/logs/clone_selftest.log 2>&1 || \
+	    { tail -n 20 $(PNR)/logs/clone_selftest.log; exit 1; }
+	grep "^clone selftest" $(PNR)/logs/clone_selftest.log
 
 early-place: $(PNR)/3_place.odb
 	signoff run signoff/csie.toml --early $(PNR)/3_place.def --out $(BUILD)/signoff-early-place
@@ -188,7 +191,8 @@ $(ECO)/final.gds: $(ECO)/final.odb flow/gds.py
 	    --top csie --out $@ > $(ECO)/logs/gds.log 2>&1 || { cat $(ECO)/logs/gds.log; exit 1; }
 	cat $(ECO)/logs/gds.log
 
-# hand-off views of the released layout: LEF, Liberty at SS and FF, netlist, SPEF, SDC of each mode, pins and GDS
+# hand-off views of the layout in PNR, each file named after the macro: LEF, Liberty at SS and FF, netlist, SPEF,
+# SDC of each mode, pins and GDS
 HANDOFF := $(BUILD)/handoff
 HANDOFF_VIEWS := ss ff func shift
 .PHONY: handoff
@@ -196,14 +200,14 @@ HANDOFF_VIEWS := ss ff func shift
 handoff: $(RELEASE_PNR)/final.gds
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF) $(RELEASE_PNR)/logs
-	grep -v "^set_driving_cell" $(SDC_FUNC) > $(HANDOFF)/csie_views.sdc
+	grep -v "^set_driving_cell" $(SDC_FUNC) > $(HANDOFF)/$(TOP)_views.sdc
 	for view in $(HANDOFF_VIEWS); do \
 	    HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF) $(PNR_ENV) RESULTS_DIR=$(RELEASE_PNR) $(PNR_RUN) flow/handoff.tcl \
 	        > $(RELEASE_PNR)/logs/handoff_$$view.log 2>&1 || { tail -n 30 $(RELEASE_PNR)/logs/handoff_$$view.log; exit 1; }; \
 	done
-	rm $(HANDOFF)/csie_views.sdc
-	cp $(RELEASE_PNR)/final.gds $(HANDOFF)/csie.gds
-	cp $(RELEASE_PNR)/final.spef $(HANDOFF)/csie.spef
+	rm $(HANDOFF)/$(TOP)_views.sdc
+	cp $(RELEASE_PNR)/final.gds $(HANDOFF)/$(TOP).gds
+	cp $(RELEASE_PNR)/final.spef $(HANDOFF)/$(TOP).spef
 	ls -l $(HANDOFF)
 
 # the layout of release 1.2 through detailed routing, leakage recovery and the GDS, failing on a router violation
@@ -220,12 +224,12 @@ ci-flow:
 	$(if $(filter csie,$(TOP)),echo "$(RELEASE_DEF_SHA256)  $(PNR)/final.def" | sha256sum -c - || \
 	    { echo "the rebuilt layout of csie differs from release 1.2"; exit 1; })
 
-# from a clean checkout to the layouts of both macros and csie's views, then sign-off and the project's own checks of
+# from a clean checkout to the layouts and views of both macros, then sign-off and the project's own checks of
 # each, failing if any fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
-# csie16 has no hand-off views yet
-MACRO_VIEWS := $(filter csie,$(TOP))
+# macros with hand-off views, built before their sign-off
+MACRO_VIEWS := $(filter csie csie16,$(TOP))
 
 .PHONY: signoff-macro
 

@@ -166,3 +166,24 @@ sram-clock-timing:
 	        > $(CHECK_OUT)/sram_clock_timing_$$corner.log 2>&1 || { grep -v "^Warning" $(CHECK_OUT)/sram_clock_timing_$$corner.log | tail -n 5; exit 1; }; \
 	done
 	cat $(CHECK_OUT)/sram_clock_timing_SS.tsv $(CHECK_OUT)/sram_clock_timing_FF.tsv
+
+# the committed views read as a chip takes them, one corner a session, in OpenSTA and in OpenROAD, which also reads
+# the abstract; VIEWS_ROUTE=1 adds the routing trial to the SS session in OpenROAD
+VIEWS_DIR ?= views
+VIEWS_OUT ?= $(CHECK_OUT)/read_views
+VIEWS_ROUTE ?=
+.PHONY: read-views
+read-views:
+	mkdir -p $(VIEWS_OUT)
+	for corner in ss ff; do \
+	    for tool in sta openroad; do \
+	        log=$(VIEWS_OUT)/$${tool}_$$corner.log; \
+	        TOP=$(TOP) VIEWS_DIR=$(VIEWS_DIR) VIEWS_CORNER=$$corner VIEWS_WORK=$(VIEWS_OUT)/$${tool}_$$corner \
+	        VIEWS_ROUTE=$$(test $$tool$$corner = openroadss && echo "$(VIEWS_ROUTE)") PLATFORM_DIR=$(PLATFORM_DIR) \
+	            $$tool -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/read_views.tcl > $$log 2>&1; \
+	        status=$$?; \
+	        echo "== $$tool $$corner"; grep -v "^Warning\|^\[WARNING\|^\[INFO" $$log; \
+	        test $$status -eq 0 && ! grep -q "^Error\|^\[ERROR" $$log || { echo "FAIL read-views: $$tool at $$corner"; exit 1; }; \
+	    done; \
+	done
+	echo "PASS read-views: $(TOP)'s views read at SS and FF"

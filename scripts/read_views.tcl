@@ -1,6 +1,6 @@
-# VIEWS_CORNER=ss|ff openroad -exit scripts/read_views.tcl, or the same with sta
-# OpenROAD also reads the abstract and the pin file, links the top to the abstract and, with VIEWS_ROUTE=1,
-# routes every pin of the instance out to a small die around it.
+# TOP=csie|csie16 VIEWS_CORNER=ss|ff openroad -exit scripts/read_views.tcl, or the same with sta
+# OpenROAD also reads the abstract, links the top to the abstract and, with VIEWS_ROUTE=1, routes every pin of the
+# instance out to a small die around it.
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -8,12 +8,23 @@ proc setting {name default} {
   return $default
 }
 
+set top [setting TOP csie]
 set views_dir [setting VIEWS_DIR views]
 set corner [setting VIEWS_CORNER ss]
 set work_dir [setting VIEWS_WORK build/read_views]
 set platform_dir [setting PLATFORM_DIR [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7]
 set corner_name [dict get {ss SS ff FF} $corner]
 file mkdir $work_dir
+
+# every view is needed, whichever tool reads them
+set pin_file $views_dir/${top}_pins.csv
+set abstract $views_dir/$top.lef
+set model_file $views_dir/${top}_$corner.lib
+foreach view [list $pin_file $abstract $model_file] {
+  if {![file readable $view]} {
+    error "read_views: no view $view"
+  }
+}
 
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
@@ -22,13 +33,22 @@ proc ps {seconds} {
 # pin file rows by name
 set pin_rows {}
 set north {}
-set csv [open $views_dir/csie_pins.csv]
+set signal_count 0
+set csv [open $pin_file]
 foreach line [split [read $csv] \n] {
   if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
     continue
   }
-  lassign [split $line ,] name direction side layer x y
+  set fields [split $line ,]
+  lassign $fields name direction side layer x y
+  if {[llength $fields] != 8 || ![string is double -strict $x] || ![string is double -strict $y] ||
+      $side ni {north south area}} {
+    error "read_views: unreadable line in $pin_file: $line"
+  }
   dict lappend pin_rows $name [list $direction $side $layer $x $y]
+  if {$side ne "area"} {
+    incr signal_count
+  }
   if {$side eq "north"} {
     lappend north [list $x $name]
   }
@@ -46,15 +66,21 @@ for {set bit 0} {$bit < 64} {incr bit} {
 }
 lappend order rpt_valid rpt_last rpt_ready
 set placed [lmap pin [lsort -real -index 0 $north] {lindex $pin 1}]
-puts "pin file: [dict size $pin_rows] pins, [llength $placed] on the north edge,\
+puts "pin file: [dict size $pin_rows] pins ($signal_count signal pins), [llength $placed] on the north edge,\
   [expr {$placed eq $order ? "in" : "NOT in"}] the receiver partition's order"
+if {$placed ne $order} {
+  error "read_views: the north pins of $pin_file are out of the receiver partition's order"
+}
 
 # abstract
 if {[info commands read_lef] ne ""} {
   read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
   read_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
-  read_lef $views_dir/csie.lef
-  set master [[ord::get_db] findMaster csie]
+  read_lef $abstract
+  set master [[ord::get_db] findMaster $top]
+  if {$master eq "NULL"} {
+    error "read_views: $abstract has no macro $top"
+  }
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set width [$master getWidth]
   set height [$master getHeight]
@@ -80,6 +106,9 @@ if {[info commands read_lef] ne ""} {
     }
   }
   puts "abstract pins not in the pin file with the same layer and centre: [expr {[llength $missing] ? $missing : "none"}]"
+  if {[llength $missing] || [llength [$master getMTerms]] != [dict size $pin_rows]} {
+    error "read_views: the abstract's [llength [$master getMTerms]] pins and the pin file's [dict size $pin_rows] disagree"
+  }
 
   set obstructions {}
   foreach box [$master getObstructions] {
@@ -129,29 +158,43 @@ if {[info commands read_lef] ne ""} {
 
 # timing model
 read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${corner_name}_nldm_220122.lib.gz
-read_liberty $views_dir/csie_$corner.lib
-set cell [get_lib_cells csie_$corner/csie]
-set ports [get_lib_pins csie_$corner/csie/*]
+read_liberty $model_file
+set cell [get_lib_cells ${top}_$corner/$top]
+if {$cell eq ""} {
+  error "read_views: $model_file has no cell $top"
+}
+set ports [get_lib_pins ${top}_$corner/$top/*]
 set bits [lsearch -all -inline -not [lmap port $ports {expr {[$port is_bus] ? "" : [get_name $port]}}] ""]
 set roles {}
 foreach arc [join [get_timing_edges -of_objects $cell]] {
   dict incr roles [$arc role]
 }
-puts "csie_$corner.lib: [llength $bits] pins, [tcl::mathop::+ {*}[dict values $roles]] arcs ($roles)"
+puts "${top}_$corner.lib: [llength $bits] pins, [tcl::mathop::+ {*}[dict values $roles]] arcs ($roles)"
+if {[llength $bits] != $signal_count} {
+  error "read_views: the model has [llength $bits] pins and the pin file $signal_count signal pins"
+}
 
 # clock pins from the model's text: load, and insertion at 0 ps input transition
-set model [open $views_dir/csie_$corner.lib]
+set model [open $model_file]
 set text [read $model]
 close $model
 proc first_value {text start} {
-  set at [expr {[string first "values(\"" $text $start] + 8}]
-  return [string range $text $at [expr {[string first , $text $at] - 1}]]
+  set at [string first "values(\"" $text $start]
+  set value [string range $text [expr {$at + 8}] [expr {[string first , $text $at] - 1}]]
+  if {$start < 0 || $at < 0 || ![string is double -strict $value]} {
+    error "read_views: no clock tree path value in $::model_file"
+  }
+  return $value
 }
 foreach clock {clk axi_clk} {
   set start [string first "pin(\"$clock\")" $text]
-  regexp {capacitance : ([0-9.]+);} [string range $text $start end] -> load
-  set insertion [lmap type {min max} {first_value $text [string first "timing_type : ${type}_clock_tree_path" $text $start]}]
-  puts "csie_$corner.lib: $clock $load fF, insertion [join $insertion " to "] ps"
+  if {$start < 0 || ![regexp {capacitance : ([0-9.]+);} [string range $text $start end] -> load]} {
+    error "read_views: no clock pin $clock with a load in $model_file"
+  }
+  set end [string first "pin(\"" $text [expr {$start + 1}]]
+  set pin_text [string range $text $start [expr {$end < 0 ? "end" : $end - 1}]]
+  set insertion [lmap type {min max} {first_value $pin_text [string first "timing_type : ${type}_clock_tree_path" $pin_text]}]
+  puts "${top}_$corner.lib: $clock $load fF, insertion [join $insertion " to "] ps"
 }
 
 # a top of one instance, linked to the model and, in OpenROAD, to the abstract
@@ -171,14 +214,14 @@ foreach port $ports {
   }
   lappend names $name
 }
-set top [open $work_dir/views_top.v w]
-puts $top "module views_top ([join $names {, }]);"
-puts $top [join $declarations \n]
-puts $top "  csie u_csie ("
-puts $top [join [lmap name $names {format "    .%s(%s)" $name $name}] ",\n"]
-puts $top "  );"
-puts $top "endmodule"
-close $top
+set top_file [open $work_dir/views_top.v w]
+puts $top_file "module views_top ([join $names {, }]);"
+puts $top_file [join $declarations \n]
+puts $top_file "  $top u_$top ("
+puts $top_file [join [lmap name $names {format "    .%s(%s)" $name $name}] ",\n"]
+puts $top_file "  );"
+puts $top_file "endmodule"
+close $top_file
 read_verilog $work_dir/views_top.v
 link_design views_top
 
@@ -244,10 +287,14 @@ foreach {label clock budget side patterns} $groups {
 }
 
 # routing trial at R0, the origin on the 0.192 um grid that keeps the pins on the kit's tracks
+# The die keeps the margins of csie's trial die (280.32 x 190.08 um), about 20 um on each side of the block.
 if {[info commands detailed_route] ne "" && [setting VIEWS_ROUTE 0]} {
-  initialize_floorplan -die_area {0 0 280.32 190.08} -core_area {0 0 280.32 190.08} -site asap7sc7p5t
+  set die_width [format %.3f [expr {$width / double($dbu) + 40.452}]]
+  set die_height [format %.3f [expr {$height / double($dbu) + 40.23}]]
+  initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area [list 0 0 $die_width $die_height] \
+    -site asap7sc7p5t
   source $platform_dir/openRoad/make_tracks.tcl
-  place_inst -name u_csie -location {19.2 20.16} -orientation R0 -status FIRM
+  place_inst -name u_$top -location {19.2 20.16} -orientation R0 -status FIRM
   place_pins -hor_layers M4 -ver_layers {M5 M7} -min_distance 0.5
   set_routing_layers -signal M2-M7
   global_route
@@ -266,5 +313,9 @@ if {[info commands detailed_route] ne "" && [setting VIEWS_ROUTE 0]} {
       incr routed
     }
   }
-  puts "route trial: $routed of [llength [[ord::get_db_block] getNets]] nets routed, $violations router violations"
+  set nets [llength [[ord::get_db_block] getNets]]
+  puts "route trial: $routed of $nets nets routed, $violations router violations"
+  if {$routed != $nets || $violations} {
+    error "read_views: the routing trial left nets unrouted or violations"
+  }
 }

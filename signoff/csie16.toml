@@ -2,8 +2,7 @@ include = "signoff/csie16.limits.toml"
 design = "design_csie16.json"
 patience = 3
 
-# csie16: the estimator at 16 lanes, a hard macro of its own built from csie's RTL and flow (first full pass: no
-# views yet)
+# csie16: the estimator at 16 lanes, a hard macro of its own built from csie's RTL and flow, with views of its own
 [files]
 synth = "build/csie16/synth/csie16.v"
 def = "build/csie16/pnr/final.def"
@@ -49,3 +48,20 @@ reason = "responses are OKAY or SLVERR only, so bit 0 of each response is always
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot", "s_axi_wdata[31]"]
 reason = "address bits 1:0 and the protection bits are ignored by the interface document, and bit 31 of every register reads 0 and is never stored"
+
+# hand-off views, written by make csie16-handoff
+[[rebuilt]]
+committed = "views/csie16.lef"
+built = "build/csie16/handoff/csie16.lef"
+
+[[rebuilt]]
+committed = "views/csie16_ss.lib"
+built = "build/csie16/handoff/csie16_ss.lib"
+
+[[rebuilt]]
+committed = "views/csie16_ff.lib"
+built = "build/csie16/handoff/csie16_ff.lib"
+
+[[rebuilt]]
+committed = "views/csie16_pins.csv"
+built = "build/csie16/handoff/csie16_pins.csv"
