@@ -59,7 +59,7 @@ model-check:
 # their checks
 CI_JOBS ?= 8
 
-.PHONY: ci ci-bench ci-bench-rtl ci-macro ci-equiv ci-mutant-proof
+.PHONY: ci ci-sources ci-bench ci-bench-rtl ci-macro ci-equiv ci-mutant-proof
 
 ci-bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-ci -j $(CI_JOBS)
@@ -73,8 +73,17 @@ ci-equiv:
 ci-mutant-proof:
 	$(MAKE) -f tests/mutant_proof/proof.mk BUILD=$(BUILD) mutant-proof mutant-proof-selftest
 
-ci: model-check ci-bench ci-mutant-proof csie16-ci-bench-rtl
-	$(MAKE) -j 2 ci-macro csie16-ci-macro
+# the sources' checks side by side with both macros' flows, each flow at its own fixed thread count
+CI_SOURCE_JOBS ?= 4
+
+ci:
+	$(MAKE) -j 3 ci-sources ci-macro csie16-ci-macro
+
+ci-sources:
+	$(MAKE) model-check
+	$(MAKE) ci-bench CI_JOBS=$(CI_SOURCE_JOBS)
+	$(MAKE) ci-mutant-proof
+	$(MAKE) csie16-ci-bench-rtl CI_JOBS=$(CI_SOURCE_JOBS)
 
 # one macro's sources, synthesis and proof, the early sign-off of its netlist, its layout through the stream with the
 # floorplan, scan and other own checks, and the routed netlist's proof
