@@ -13,7 +13,7 @@ released layout. DR-20 to DR-23 are findings on the plan of release 1.2, the
 gating of the SRAM clocks and the recovery of leakage, fixed in its new
 layout (run 17, whose tree was changed in run 18 for DR-23). DR-24 to DR-30
 are findings on the plan of csie16, the 16-lane macro built from the same
-RTL. For these rows the last column names the run of csie16 that covers
+RTL, and DR-31 and DR-32 findings on its first full pass (run 20). For these rows the last column names the run of csie16 that covers
 the finding and what it checks, not an outcome. Test names are runs of the testbench (``+test=NAME``)
 or checks of the model (``model/check_model.py``) and of the flow.
 
@@ -301,3 +301,30 @@ or checks of the model (``model/check_model.py``) and of the flow.
        at most 2.5% on each rail
      - run 20: the drop at the accumulate power (``ir-drop-accumulate``) on
        csie16's routed layout
+   * - DR-31
+     - the routed proof merges every placement clone into its original
+       before it proves, so a clone whose data input, reset or enable
+       differs from its original's would leave the proof, and only its
+       loads would be checked. In run 20 the sign-off's register comparison
+       found 724 lane registers that differ behind the clones, while that
+       proof ended EQUIVALENT
+     - serious
+     - before merging, the proof checks each clone's flop function and its
+       D, clock and scan-enable sources against its original's (the reset
+       is part of the D logic, since no flop has a reset pin); the
+       sign-off's miss is bisected by stage
+     - run 21: the clone check's self-test with one clone's D input moved
+       (``equiv-final-clones-selftest``), and the bisection of the
+       register comparison by stage; run 22: the register comparison on
+       csie16's closure layout
+   * - DR-32
+     - the occasion state selects the write data of all four subband SRAMs,
+       which stand in the corners about 110 um from the sequencer, in one
+       cycle. At global route this path missed by 45.2 ps, with hold
+       buffers on the same nets, and only the ECO stage recovered it
+     - serious
+     - a set of registered state flags beside each subband SRAM, loaded
+       from the next state (csie16 only, csie's netlist unchanged); hold
+       repair then lands on each data bit after the select
+     - run 21: global route timing of csie16, with no path to a subband SRAM
+       among the worst

@@ -8,7 +8,9 @@ related clocks, two resets, the element and report streams on the north edge,
 the AXI4-Lite bus, the interrupt and the scan ports on the south edge, and the
 supply at the M9 straps. The function and the register map are in the
 specification (Porphyry-CSIE specification) and the interface document
-(Porphyry-CSIE interface).
+(Porphyry-CSIE interface). ``csie16``, the same design at 16 lanes, is a
+second macro with the same ports, and the section csie16 gives where it
+differs.
 
 Clocks
 ------
@@ -277,22 +279,26 @@ given by the sign-off record.
 Reading of the views
 --------------------
 
-The views of run 14 (release 1.0) were read as a chip would take them, one
-corner a session, in OpenROAD and in OpenSTA::
+The views are read as a chip would take them by ``make read-views`` (csie)
+and ``make csie16-read-views`` (csie16). The target runs
+``scripts/read_views.tcl`` on the committed views of the macro, one corner a
+session, at SS and at FF, each in OpenSTA and in OpenROAD. With
+VIEWS_ROUTE=1 the OpenROAD session at SS also runs the routing trial
+described below. The views of run 14 (release 1.0) were read by hand
+with the same script, in the same sessions.
 
-    for corner in ss ff; do
-        VIEWS_CORNER=$corner openroad -exit scripts/read_views.tcl
-        VIEWS_CORNER=$corner sta -exit scripts/read_views.tcl
-    done
-    VIEWS_ROUTE=1 openroad -exit scripts/read_views.tcl
-
-The script reads the timing model of the corner and times a top of one csie
-instance with the port budgets, the constraints' clock uncertainty,
-BUFx2_ASAP7_75t_R on every input and 3 fF on every output. The clocks are
-ideal at the top, so the model's clock insertion counts as balanced against
-the chip's registers, which is the reference of the port budgets. OpenROAD
-also reads the abstract and the pin file and links the top to the abstract.
-Both tools gave the same figures. The reading is not part of any make target.
+The script reads the pin file and the timing model of the corner and times a
+top of one instance of the macro with the port budgets, the constraints'
+clock uncertainty, BUFx2_ASAP7_75t_R on every input and 3 fF on every
+output. The clocks are ideal at the top, so the model's clock insertion
+counts as balanced against the chip's registers, which is the reference of
+the port budgets. OpenROAD also reads the abstract and links the top to it.
+Both tools gave the same figures. The target fails when a view is missing,
+when a figure cannot be read, when the north pins are out of the receiver
+partition's order, when the abstract, the pin file and the model do not have
+the same pins, and, in the routing trial, on an unrouted net or a router
+violation. It was seen to fail on a missing FF model, on a model whose
+clock tree path was renamed and on a pin file with two north pins swapped.
 
 Each model has 352 pins and 678 timing arcs: 213 setup and 211 hold checks,
 246 clock-to-output arcs (an early and a late one for each of 123 outputs),
@@ -439,6 +445,214 @@ engines and each lane) changed the placement so that the clock trees came
 out 7 to 12 ps earlier, which put clk's insertion outside the 10 ps that
 release 1.2 keeps to release 1.1's (run 18). A later fix that needs a new
 gate therefore still changes the base layers.
+
+csie16
+------
+
+``csie16`` is the estimator at 16 lanes, a hard macro of its own built from
+csie's RTL and layout flow. Its top module csie16 holds csie at LANES = 16
+(instance u_csie) and has csie's ports, clocks, resets, port budgets and
+scan chains, so the sections above hold for it except where this section
+says otherwise. The figures of this section come from its closure layout (runs 21 and
+22, commit ed3f62d's flow) and from the views written from that layout.
+
+Views
+~~~~~
+
+``make csie16-handoff`` writes csie16's views into ``build/csie16/handoff``
+with the same script as csie's, each named after the macro: csie16.gds,
+csie16.lef, csie16_ss.lib, csie16_ff.lib, csie16.v, csie16.spef,
+csie16_func.sdc, csie16_shift.sdc and csie16_pins.csv. The abstract, both
+timing models and the pin file are also committed in ``views/`` beside
+csie's, and csie16's sign-off configuration lists them as rebuilt views.
+``make csie16-signoff-macro`` builds the views before the sign-off.
+``make csie16-read-views`` reads them as described under Reading of the
+views. The abstract's cell, the models' cell and the Liberty libraries are
+named csie16, csie16_ss and csie16_ff.
+
+Each model has csie's 352 pins and 678 timing arcs, with the same checks and
+arcs on the same pins. The abstract has the outline below and 354 pins: the
+352 signal pins, 176 on M5 and 176 on M7, and VDD and VSS with 23 M9 straps
+each. M1 to M7 are obstructed as in csie's abstract, with the same windows
+round the pins (0.096 um on M5, 0.128 um on M7), and M8 carries 28 straps as
+obstructions. Every pin of the abstract is in the pin file with the same
+layer and centre. In the routing trial (VIEWS_ROUTE=1) the instance stood at
+(19.2, 20.16) um in a die of 291.336 x 197.1 um, which keeps the margins of
+csie's trial, and all 352 nets were routed on M2 to M7 with no router
+violation.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is 250.884 x 156.870 um, frozen with csie16's RTL
+(Porphyry-CSIE specification, Physical plan). The rows keep csie's margin of
+2.16 um to the die edge, so the placement halo and the rules under Placement
+apply unchanged: R0 only, the origin on a multiple of 0.192 um in x, and the
+receiver partition abutting the north edge with no gap.
+
+The pins have csie's edges, order and layers. They alternate between M5 and
+M7 on the kit's tracks and are spread evenly along each edge with 3.0 um
+left free at each end. On the longer edges they stand further apart than
+csie's:
+
+=====  ====  ==========================  ==========================
+edge   bits  csie16, first to last pin   mean pitch, csie16 (csie)
+=====  ====  ==========================  ==========================
+north  198   x = 2.988 to 247.888 um     1.243 um (1.187 um)
+south  154   x = 2.988 to 247.888 um     1.601 um (1.529 um)
+=====  ====  ==========================  ==========================
+
+The 198 north pins run west to east in the receiver partition's order, from
+elem_data[0] to rpt_ready, as listed under Pins. Track snapping leaves
+neighbouring north pins 1.188 to 1.292 um apart. A receiver partition made
+for csie does not match csie16: the partition that abuts a csie16 instance
+must take its south-edge pins from csie16_pins.csv, at the same x and on the
+same layer.
+
+Supply grid
+~~~~~~~~~~~
+
+csie16's grid is csie's with the M8 and M9 mesh at half csie's pitch, for
+the accumulate power of 16 register files (Porphyry-CSIE specification,
+csie16). M7 keeps csie's straps.
+
+=====  ==========  ======  =======  =======  =======
+layer  direction   width   spacing  pitch    offset
+=====  ==========  ======  =======  =======  =======
+M9     vertical    1.6 um  1.0 um   10.8 um  4.0 um
+M8     horizontal  1.6 um  1.0 um   10.8 um  4.0 um
+=====  ==========  ======  =======  =======  =======
+
+The supply pins are the M9 straps. The 23 VSS straps are centred
+6.16 um + k x 10.8 um and the 23 VDD straps 8.76 um + k x 10.8 um from the
+west edge (k = 0 to 22), and each runs from y = 2.151 um to 154.719 um. The
+chip grid connects to them there, as for csie, and has twice as many straps
+to land on over the width of the block. The block's share of the static IR
+drop stays 2.5 % of the supply, with the SRAM powers under Supply (16
+fakeregfile_64x64 at 1.5 mW each and 4 fakeram_256x128 at 4.0 mW each).
+
+Figures of the closure layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Power is at TT (0.7 V, 25 C), with each SRAM at its Liberty power plus the
+specified figure, as the sign-off counts it. In the accumulate window every
+register file is read and written every cycle, so that window's power is
+the figure for the chip's budget and for its grid. The idle window is the
+readback at the end of the workload run, with the element stream idle and
+the clocks running. Leakage is given at TT and at SS (0.63 V, 100 C). The
+SRAM models have one typical view, so their leakage is the same at both
+corners. Clock insertion is the models' clock tree path for a rising edge
+at 0 ps input transition, and it has the meaning given under Clocks. Port
+slacks are the worst of each group as read under Reading of the views,
+against the budget (setup and output delay) or against 0 ps outside (hold
+and minimum output delay), with the worst port in parentheses.
+
+========================================  ==========================================================  ==============================
+figure                                    value                                                       source
+========================================  ==========================================================  ==============================
+power, workload run                       100.7 mW, 75.1 mW of it SRAMs                               run 22, sign-off
+static drop, workload power               1.11 %                                                      run 22, sign-off
+clk mean register arrival, SS / FF        277.9 / 177.5 ps                                            run 22, sign-off
+power, accumulate window                  219.27 mW                                                   run 22, ``power-windows``
+power, idle (readback window)             53.63 mW                                                    run 22, ``power-windows``
+leakage, standard cells, TT               0.1031 mW                                                   run 22, ``leakage-by-vt``
+leakage, standard cells, SS 100 C         0.933 mW                                                    run 22, ``leakage-by-vt``
+leakage, SRAM models, TT and SS           2.578 mW                                                    run 22, ``leakage-by-vt``
+static drop, accumulate power             1.90 % VDD, 1.96 % VSS                                      run 22, ``ir-drop-accumulate``
+clk insertion, SS                         230.6 to 293.6 ps                                           run 22 views
+clk insertion, FF                         149.4 to 193.2 ps                                           run 22 views
+axi_clk insertion, SS                     255.5 to 271.6 ps                                           run 22 views
+axi_clk insertion, FF                     158.8 to 169.3 ps                                           run 22 views
+clock pin load, SS                        clk 2.67 fF, axi_clk 3.30 fF                                run 22 views
+clock pin load, FF                        clk 3.13 fF, axi_clk 3.75 fF                                run 22 views
+stream inputs, setup, SS / FF             +61.1 ps (rpt_ready) / +214.8 ps (elem_valid)               run 22 views
+stream inputs, hold, SS / FF              +108.8 ps (elem_data[95]) / +51.8 ps (elem_data[95])        run 22 views
+stream outputs, delay, SS / FF            +119.9 ps (elem_ready) / +283.2 ps (elem_ready)             run 22 views
+stream outputs, min delay, SS / FF        +106.7 ps (scan_out[15]) / +55.5 ps (scan_out[15])          run 22 views
+AXI inputs, setup, SS / FF                +362.0 ps (s_axi_awvalid) / +543.5 ps (s_axi_awvalid)       run 22 views
+AXI inputs, hold, SS / FF                 +73.1 ps (s_axi_wdata[29]) / +30.3 ps (s_axi_wstrb[1])      run 22 views
+AXI outputs, delay, SS / FF               +333.0 ps (s_axi_awready) / +533.4 ps (s_axi_awready)       run 22 views
+AXI outputs, min delay, SS / FF           +101.2 ps (s_axi_rdata[30]) / +48.0 ps (s_axi_rdata[30])    run 22 views
+scan_in[0], setup and hold, SS            +1001.9 ps, +91.0 ps                                        run 22 views
+scan_in[0], setup and hold, FF            +1082.8 ps, +34.9 ps                                        run 22 views
+scan_out[0], delay and min delay, SS      +1007.8 ps, +142.3 ps                                       run 22 views
+scan_out[0], delay and min delay, FF      +1086.4 ps, +68.3 ps                                        run 22 views
+spare gates                               832 cells in 64 groups, 0.98 % of the synthesized cells     run 21d, spares report
+========================================  ==========================================================  ==============================
+
+The stream groups include scan_in[15:1] and scan_out[15:1]. Every port
+meets its budget at both corners. The accumulate power's drop is within the
+block's 2.5 % share, and the chip grid must keep its own drop to the straps
+within the rest of the chip's budget at that power.
+
+Spare gates
+~~~~~~~~~~~
+
+csie16 holds spare gates for later metal-only fixes, which csie has not. The
+layout flow places them after the first global placement, in groups, in
+every lane pair and every unit region with at least 200 cells
+(Porphyry-CSIE specification, csie16), and detailed placement then
+legalizes each group near that place:
+
+======================================================  ======
+region                                                  groups
+======================================================  ======
+each lane pair (lanes 2k and 2k+1, k = 0 to 7)          4
+u_despread                                              12
+u_delay, u_vector                                       5 each
+u_beam, u_quant                                         3 each
+u_pilot, u_regs, u_sequencer, u_subband                 1 each
+u_sync, u_axi_sync                                      none
+======================================================  ======
+
+Group n of a region holds the tie-low cell spare_<region>_<n>_tie_low, the
+tie-high cell spare_<region>_<n>_tie_high and eleven gates
+spare_<region>_<n>_gate_0 to _gate_10: two INVx2, a BUFx2, two NAND2x1, two
+NOR2x1, an AND2x2, an AOI22x1, an OAI22x1 and an XOR2x1, all
+ASAP7_75t_R. The tie-low cell drives the net spare_<region>_<n>_tied, which
+holds every gate input of the group at 0, every gate output is open, and the
+tie-high cell is left free. The cells are dont_touch, so the leakage stage
+kept them in RVT. There are no spare flops, because a flop outside the scan
+chains would break full scan.
+
+A metal-only fix takes gates from the group nearest the logic it changes,
+moves their inputs from the tied net to the nets of the fix and connects
+their outputs to the new loads. An input that the fix does not need stays on
+the tied net for a 0, or is moved to the tie-high cell's output for a 1.
+Only metal and via layers change, so the chip keeps csie16's base layers,
+its outline, pins and abstract (csie16.lef and csie16_pins.csv), and takes a
+new csie16.gds, netlist, SPEF, constraints and timing models from
+``make csie16-handoff``.
+
+Differences from csie
+~~~~~~~~~~~~~~~~~~~~~
+
+The register map, report words, reset behaviour and access rules are
+csie's, including the first-beat boundary of a COV read (clk edge A + 2)
+(Porphyry-CSIE interface, Macros). Software and the chip see the following
+differences:
+
+==================================  ====================  ====================
+item                                csie                  csie16
+==================================  ====================  ====================
+macro, cell and view names          csie, csie_*          csie16, csie16_*
+STATUS.LANES, bits [15:8]           12                    16
+STATUS after reset                  00000C00              00001000
+COV readback latency, LANES + 2     14 clk cycles         18 clk cycles
+sustained element rate              32 beats in 176 clk   32 beats in 132 clk
+                                    cycles                cycles
+outline                             239.868 x 149.850 um  250.884 x 156.870 um
+pin positions                       csie_pins.csv         csie16_pins.csv
+M8 and M9 mesh pitch, straps        21.6 um, 11 each      10.8 um, 23 each
+spare gates                         none                  see Spare gates
+power, drop, clock insertion and    Supply, Clocks,       Figures of run 20
+port slacks                         Reading of the views
+==================================  ====================  ====================
+
+Software that derives the lane count or the readback time must read
+STATUS.LANES rather than assume 12. A COV read waits 4 more clk cycles on
+the readback bus, and a 273-PRB occasion ends sooner because the element
+stream accepts beats faster (Porphyry-CSIE specification, Throughput).
 
 Chip-level simulation
 ---------------------

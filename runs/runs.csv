@@ -38,3 +38,12 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 20_csie16_first_pass,84429,global route,-45.2,-441.6,5.0,435,not run,67,
 20_csie16_first_pass,84429,routed after eco,1.9,0.0,4.0,0,0,68,
 20_csie16_first_pass,84429,sign-off,6.3,0.0,2.6,0,0,67.6,15897.1
+21_csie16_closure_21a,84778,global route,10.3,0.0,4.3,563,not run,68,
+21_csie16_closure_21a,84778,routed after eco,14.7,0.0,4.2,0,0,68,
+21_csie16_closure_21b,84778,global route,-38.8,,4.9,2441,not run,68,
+21_csie16_closure_21b,84778,routed after eco,8.9,0.0,5.7,0,0,68,
+21_csie16_closure_21c,84778,global route,9.9,0.0,4.5,656,not run,68,
+21_csie16_closure_21c,84778,routed after eco,-0.3,,4.1,0,0,68,
+21_csie16_closure_21d,84778,global route,24.9,0.0,3.7,747,not run,68,
+21_csie16_closure_21d,84778,routed after eco,31.0,0.0,4.4,0,0,68,
+22_csie16_signoff,84758,sign-off,10.0,0.0,3.5,0,0,68.5,16237.8
