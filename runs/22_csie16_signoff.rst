@@ -55,8 +55,32 @@ listed only in the final netlist (1,314 registers), and the lane registers
 and subband SRAM inputs behind them are unmatched. In the same run the
 sign-off's ``equiv`` check of this netlist against its synthesized netlist
 passes 6 of 6, and the routed proof (``make csie16-equiv-final``, clones
-checked and merged) ends EQUIVALENT. The comparison of the synthesized
-netlist alone with the RTL was started after this run (below).
+checked and merged) ends EQUIVALENT.
+
+Two runs of the same check after this run, each with 4 cores, its own out
+folder and a scratch configuration that points ``def`` at an unplaced DEF
+of the netlist, settle where the miss lies:
+
+=================================================  ==========  ============
+netlist under the register comparison              time        result
+=================================================  ==========  ============
+this run's synthesized netlist                     1,013 s     PASS, 7 of 7
+this run's routed netlist, each clone checked      1,006 s     PASS, 7 of 7
+against its original and merged into it
+(``scripts/clone_pairs.py``, as the routed proof
+does)
+this run's routed netlist as built                 4,339 s     FAIL (above)
+=================================================  ==========  ============
+
+The routed netlist differs from the merged one only by its 1,320 clones,
+each of which the clone check finds with its original's flop function and
+its original's D, clock and scan-enable sources. The command's help says
+that the comparison handles cloned registers, and csie's clones of the
+same stage pass it, but csie16's are not paired. The item stays in
+``signoff/pending`` with a reason that starts with 'tool:', and the routed
+proof (``make csie16-equiv-final``: the clone check, then the merged
+netlist proved against the RTL) stands in. No smaller case than this
+design was built.
 
 Own checks
 ----------
