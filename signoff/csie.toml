@@ -66,3 +66,11 @@ built = "build/handoff/csie_ff.lib"
 [[rebuilt]]
 committed = "views/csie_pins.csv"
 built = "build/handoff/csie_pins.csv"
+
+# decode run of the testbench over the whole address map; an extra bench counts for the mutants and coverage checks
+# but not at a release
+[[extra_bench]]
+top = "csie_tb"
+files = ["tb/csie_tb.sv"]
+plusargs = ["+test=decode"]
+timescale = "1ns/1ps"

@@ -65,3 +65,12 @@ built = "build/csie16/handoff/csie16_ff.lib"
 [[rebuilt]]
 committed = "views/csie16_pins.csv"
 built = "build/csie16/handoff/csie16_pins.csv"
+
+# decode run of the testbench over the whole address map; an extra bench counts for the mutants and coverage checks
+# but not at a release
+[[extra_bench]]
+top = "csie_tb"
+files = ["tb/csie_tb.sv"]
+plusargs = ["+test=decode"]
+defines = ["CSIE_DUT_CSIE16"]
+timescale = "1ns/1ps"

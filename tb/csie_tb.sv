@@ -2274,6 +2274,78 @@ module csie_tb;
     check_status(0, 1'b0, 1'b0, 1'b0, "after the random resets");
   endtask
 
+  // address decode over the whole map
+
+  function automatic bit decode_writable(input logic [13:0] addr);
+    return addr == A_CTRL || addr == A_IRQ || (addr >= A_PRB_START && addr <= A_NUM_DELAYS)
+        || (addr >= A_C_INIT0 && addr < A_OCC_COUNT);
+  endfunction
+
+  // the answer to a read with rst_n asserted: axi-domain registers as written, everything else SLVERR with 0
+  task automatic decode_expected(input logic [13:0] addr, input logic [31:0] values[10], input logic [31:0] ctrl,
+                                 output logic [31:0] data, output logic [1:0] resp);
+    data = 32'h0;
+    resp = OKAY;
+    if (addr == A_ID) data = ID_VALUE;
+    else if (addr == A_CTRL) data = ctrl;
+    else if (addr == A_IRQ) data = 32'h0;
+    else if (decode_writable(addr)) begin
+      for (int i = 0; i < 10; i++)
+        if (cfg_addr(i) == addr) data = values[i];
+    end else resp = SLVERR;
+  endtask
+
+  task automatic test_decode();
+    logic [31:0] values[10];
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [1:0] resp;
+    logic [1:0] expected_resp;
+    logic [13:0] addr;
+
+    note("configuration set away from its reset values");
+    values = '{32'h0A5, 32'h05A, 32'h2, 32'h9, 32'h2, 32'h3, 32'h1234_5678, 32'h2345_6781, 32'h3456_7812, 32'h4567_1234};
+    write_cfg_values(values);
+    write_reg(A_CTRL, 32'h2);
+
+    note("every read-only and unmapped word written with all ones");
+    for (int w = 0; w < 4096; w++) begin
+      addr = 14'(4 * w);
+      if (decode_writable(addr)) continue;
+      axi_write(addr, 32'hFFFF_FFFF, 4'hF, resp);
+      if (resp !== SLVERR) fail($sformatf("write to read-only or unmapped %h answered %b, expected SLVERR", addr, resp));
+    end
+    for (int i = 0; i < 10; i++) check_read(cfg_addr(i), values[i], 32'hFFFF_FFFF, "after the write sweep");
+    check_read(A_CTRL, 32'h2, 32'hFFFF_FFFF, "CTRL after the write sweep");
+    check_read(A_IRQ, 32'h0, 32'hFFFF_FFFF, "IRQ_STATUS after the write sweep");
+    check_status(0, 1'b0, 1'b0, 1'b0, "after the write sweep");
+    check_read(A_OCC_COUNT, 32'h0, 32'hFFFF_FFFF, "OCC_COUNT after the write sweep");
+
+    note("every word read with rst_n asserted");
+    @(posedge clk);
+    #(cycle_offset() * 1ps);
+    rst_n = 1'b0;
+    rst_assert_cycle = clk_cycle;
+    wait_cycles(4);
+    for (int w = 0; w < 4096; w++) begin
+      addr = 14'(4 * w);
+      decode_expected(addr, values, 32'h2, expected, expected_resp);
+      axi_read(addr, data, resp);
+      if (resp !== expected_resp || data !== expected)
+        fail($sformatf("read of %h with rst_n asserted gave %h/%b, expected %h/%b", addr, data, resp, expected, expected_resp));
+    end
+    if (rst_n !== 1'b0 || rst_low_edges < 16) fail("rst_n released or shorter than 16 clk cycles during the read sweep");
+    @(posedge clk);
+    #(cycle_offset() * 1ps);
+    rst_n = 1'b1;
+    clear_expectations();
+    occ_count_expected = 0;
+    wait_cycles(4);
+    check_status(0, 1'b0, 1'b0, 1'b0, "after the read sweep");
+    check_read(A_OCC_COUNT, 32'h0, 32'hFFFF_FFFF, "OCC_COUNT after the read sweep");
+    for (int i = 0; i < 10; i++) check_read(cfg_addr(i), values[i], 32'hFFFF_FFFF, "configuration kept over rst_n");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2286,6 +2358,7 @@ module csie_tb;
       "reset_axi": test_reset_axi();
       "reset_sweep": test_reset_sweep();
       "reset_random": test_reset_random();
+      "decode": test_decode();
       default: fail({"unknown test ", test_name});
     endcase
   endtask
