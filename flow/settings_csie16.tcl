@@ -30,9 +30,7 @@ set memory_feed_up 1
 # placement
 # The lanes' one-hot operand selects each drive 60 to 90 operand muxes through two buffer levels (about 180 ps),
 # the longest lane paths at global route in runs 20 and 21, so they are copied as well.
-set clone_register_patterns [setting CLONE_REGISTERS {u_csie.u_vector.broadcast* u_csie.u_sequencer.*
-  u_csie.g_lane*.u_lane.first_low_q* u_csie.g_lane*.u_lane.first_high_q* u_csie.g_lane*.u_lane.second_low_q*
-  u_csie.g_lane*.u_lane.second_high_q*}]
+set clone_register_patterns [setting CLONE_REGISTERS {u_csie.u_vector.broadcast* u_csie.u_sequencer.* u_csie.g_lane*.u_lane.*_low_q* u_csie.g_lane*.u_lane.*_high_q*}]
 set clone_lane_patterns {u_csie.u_vector.broadcast* u_csie.u_sequencer.ctrl_slot* u_csie.u_sequencer.ctrl_clear*}
 set spare_fraction 0.01
 

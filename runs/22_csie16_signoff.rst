@@ -93,7 +93,8 @@ check                       result
 scan-shift                  16 of 16 chains flushed
 xcheck, reset-pins          passed
 slvt-share                  3.2% of 105,750 standard cells
-register-fanout             187 registers, at most 16 loads
+register-fanout             2,233 registers, at most 16 loads (after the fix
+                            of the settings reader below; it first read 187)
 layout-rules                10 of 10 (placed utilization 68.06%, fences 415 to
                             437 cells)
 sram-clocks, -rtl           20 of 20 SRAMs clocked only in access cycles
@@ -112,6 +113,16 @@ equiv-final                 EQUIVALENT; the clone check passes on 1,320 clones
                             of 832 registers, and its selftest fails as it
                             must
 ==========================  ==================================================
+
+The first clean-clone CI of these commits failed in csie16's ``make check``:
+its fanout mutant passed, because the settings reader took only the first
+line of csie16's clone patterns, then written over three lines, and the
+check covered 187 sequencer registers. The patterns now stand on one line,
+the reader leaves out any value that goes on past its line, so that a check
+needing it stops as missing (seen with the three-line patterns:
+``FAIL cannot run: settings lack clone_register_patterns``), and the check
+covers 2,233 registers. The layout rebuilt from the one-line patterns has
+the same DEF (sha256 eb285060...).
 
 Not run or not met in this run: the register comparison (open), the
 ``record`` check (needs a ``--record`` run of the release build), and the

@@ -780,7 +780,7 @@ def check_fanout(report, settings, layout, netlist):
         if count > limit:
             over.append(f"{name} ({count})")
     report.item("register fanout", not over,
-                f"{len(registers)} broadcast and sequencer registers, at most {worst} loads, limit {limit}"
+                f"{len(registers)} registers of the clone patterns, at most {worst} loads, limit {limit}"
                 + ("; over: " + ", ".join(over[:5]) if over else ""))
 
 

@@ -34,6 +34,11 @@ def read_settings(top, base=SETTINGS):
             raise TopError(f"cannot read {path}: {error}")
         for match in re.finditer(r"^set (\w+) (.+)$", text, re.M):
             name, value = match.group(1), match.group(2).strip()
+            # a value that goes on over more lines is not read, so that a check that needs it finds it missing
+            # rather than taking its first line
+            if value.count("{") != value.count("}") or value.count("[") != value.count("]") or value.endswith("\\"):
+                settings.pop(name, None)
+                continue
             default = re.match(r"\[setting \w+ (.*)\]$", value)
             if default:
                 value = default.group(1)
