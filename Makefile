@@ -69,9 +69,10 @@ ci-equiv:
 	$(MAKE) equiv-final
 	$(MAKE) equiv-final-clones-selftest
 
-# the surviving mutant's proof, and its failure on an observable mutant
+# the surviving mutants' proofs, csie's and csie16's, each with its failure on an observable mutant
 ci-mutant-proof:
 	$(MAKE) -f tests/mutant_proof/proof.mk BUILD=$(BUILD) mutant-proof mutant-proof-selftest
+	$(MAKE) -f tests/survivor_proofs/proof.mk BUILD=$(BUILD) survivor-proofs survivor-proofs-selftest
 
 # the sources' checks side by side with both macros' flows, each flow at its own fixed thread count
 CI_SOURCE_JOBS ?= 4

@@ -26,7 +26,7 @@ FANOUT_CHECK = python3 scripts/check_floorplan.py --top $(TOP) --settings flow/s
                --limits signoff/$(TOP).limits.toml --platform $(PLATFORM_DIR)
 
 OWN_CHECKS = scan-shift xcheck reset-pins slvt-share stage-balance register-fanout layout-rules sram-clocks \
-             sram-clocks-rtl sram-clocks-mutants
+             sram-clocks-rtl sram-clocks-mutants power-windows leakage-by-vt ir-drop-accumulate
 OWN_SELFTESTS = scan-shift-selftest xcheck-fault reset-pins-selftest slvt-share-selftest stage-balance-selftest \
                 register-fanout-mutant layout-rules-mutants sram-clocks-selftest sram-clocks-mutants-selftest
 
