@@ -1,10 +1,14 @@
-"""Single-clock model of a survivor miter, run inside yosys: yosys -y cone_model.py -- IN.il OUT.il [KEPT ...].
+"""Single-clock model of a survivor miter, run inside yosys:
+yosys -y cone_model.py -- IN.il OUT.il [KEPT ...] [--share KEPT ...].
 
 A flop of the mutated copy is merged into its twin only together with an assertion that both next values are
 equal, so a merge that does not hold fails the proof instead of hiding a difference. The flops named in KEPT
-(paths below u_orig. and u_mut.) stay as two flops, which the miter relates by its own assertions.
+(paths below u_orig. and u_mut.) stay as two flops, which the miter relates by its own assertions. A kept flop
+named after --share loads a product: the mutated copy takes the original copy's product whenever both operand
+pairs are equal, and its own product otherwise, which is the same function.
 """
 
+import argparse
 import sys
 
 from pyosys import libyosys as ys
@@ -63,15 +67,60 @@ def wire_name(signal):
     return names.pop()
 
 
+def bit_keys(signal):
+    return tuple(bit_key(bit) for bit in signal.bits())
+
+
+def share_products(module, shared):
+    flops = {}
+    products = {}
+    for cell in module.cells_.values():
+        if cell.type.str() == "$dff":
+            name = wire_name(port(cell, "\\Q"))
+            if name is not None:
+                flops[name] = cell
+        elif cell.type.str() == "$mul":
+            products[bit_keys(port(cell, "\\Y"))] = cell
+
+    for index, path in enumerate(sorted(shared)):
+        pair = []
+        for copy in (ORIGINAL, MUTANT):
+            flop = flops.get("\\" + copy + path)
+            if flop is None:
+                fail(f"no flop {copy}{path} to share")
+            product = products.get(bit_keys(port(flop, "\\D")))
+            if product is None:
+                fail(f"{copy}{path} is not loaded straight from a product")
+            pair.append((flop, product))
+        (_, original), (flop, mutant) = pair
+        for parameter in ("\\A_SIGNED", "\\B_SIGNED", "\\A_WIDTH", "\\B_WIDTH", "\\Y_WIDTH"):
+            key = ys.IdString(parameter)
+            if original.getParam(key).as_int() != mutant.getParam(key).as_int():
+                fail(f"the products of {path} differ in {parameter[1:]}")
+
+        same = module.And(ys.IdString(f"$share$same${index}"),
+                          module.Eq(ys.IdString(f"$share$a${index}"), port(original, "\\A"), port(mutant, "\\A")),
+                          module.Eq(ys.IdString(f"$share$b${index}"), port(original, "\\B"), port(mutant, "\\B")))
+        flop.setPort(ys.IdString("\\D"), module.Mux(ys.IdString(f"$share${path}"), port(mutant, "\\Y"),
+                                                     port(original, "\\Y"), same))
+
+
 def main():
-    if len(sys.argv) < 3:
-        fail("usage: yosys -y cone_model.py -- IN.il OUT.il [KEPT ...]")
-    source, target = sys.argv[1], sys.argv[2]
-    kept_apart = set(sys.argv[3:])
+    parser = argparse.ArgumentParser(prog="cone_model.py")
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("kept", nargs="*")
+    parser.add_argument("--share", nargs="*", default=[])
+    args = parser.parse_args(sys.argv[1:])
+    source, target = args.source, args.target
+    kept_apart = set(args.kept)
+    if not set(args.share) <= kept_apart:
+        fail(f"{sorted(set(args.share) - kept_apart)} shared but not kept apart")
 
     design = ys.Design()
     ys.run_pass(f"read_rtlil {source}", design)
     module = design.top_module()
+    share_products(module, args.share)
     aliases = Aliases(module)
 
     clk = module.wire(ys.IdString("\\clk"))

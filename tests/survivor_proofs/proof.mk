@@ -5,13 +5,14 @@ PROVE = python3 tests/survivor_proofs/prove.py
 HERE = tests/survivor_proofs
 SCRATCH = $(BUILD)/survivor_proofs
 
-.PHONY: survivor-proofs survivor-proofs-selftest survivor-proof-quant
+.PHONY: survivor-proofs survivor-proofs-selftest
 
 survivor-proofs:
 	$(PROVE) --job cross_entry --mutation $(HERE)/cross_entry.patch --scratch $(SCRATCH)/cross_entry
 	$(PROVE) --job subband_mask --mutation $(HERE)/subband_mask.patch --scratch $(SCRATCH)/subband_mask
 	$(PROVE) --job below_mask --mutation $(HERE)/below_mask.patch --scratch $(SCRATCH)/below_mask
 	$(PROVE) --job capture_count --mutation $(HERE)/capture_count.patch --scratch $(SCRATCH)/capture_count
+	$(PROVE) --job quant_enable --mutation $(HERE)/quant_enable.patch --scratch $(SCRATCH)/quant_enable
 
 survivor-proofs-selftest:
 	$(PROVE) --job cross_entry --mutation $(HERE)/cross_entry_bus.patch --scratch $(SCRATCH)/cross_entry_bus \
@@ -22,9 +23,5 @@ survivor-proofs-selftest:
 	    --expect-counterexample
 	$(PROVE) --job capture_count --mutation $(HERE)/drain_short.patch --scratch $(SCRATCH)/drain_short \
 	    --expect-counterexample
-
-# the quantizer's read enable: the induction does not finish, so mutant 22 stays open
-survivor-proof-quant:
 	$(PROVE) --job quant_enable --mutation $(HERE)/quant_header_idle.patch --scratch $(SCRATCH)/quant_header_idle \
 	    --expect-counterexample
-	$(PROVE) --job quant_enable --mutation $(HERE)/quant_enable.patch --scratch $(SCRATCH)/quant_enable

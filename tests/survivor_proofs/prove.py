@@ -54,8 +54,10 @@ JOBS = {
         "miter": "quant_miter",
         "kept": ["g_quant.u_quant.enable", "u_delay.average_sum", "u_delay.multiply_product", "u_delay.word_buffer",
                  "u_delay.operand_i", "u_delay.operand_q", "u_delay.product_cos", "u_delay.product_sin"],
+        # the delay engine's products of its own read data, taken from the original copy while the operands agree
+        "shared": ["u_delay.multiply_product", "u_delay.product_cos", "u_delay.product_sin"],
         "engine": "smtbmc yices",
-        "options": ["depth 3", "timeout 1800"],
+        "options": ["depth 3", "timeout 900"],
     },
 }
 
@@ -124,7 +126,8 @@ def main():
         return 1
 
     # single-clock model with the twin flops merged
-    if run(["yosys", "-q", "-y", str(HERE / "cone_model.py"), "--", "elab.il", "model.il", *job["kept"]],
+    shared = ["--share", *job["shared"]] if job.get("shared") else []
+    if run(["yosys", "-q", "-y", str(HERE / "cone_model.py"), "--", "elab.il", "model.il", *job["kept"], *shared],
            scratch / "cone_model.log", cwd=scratch) != 0:
         print(f"FAIL {args.job} proof: model preparation failed, see {scratch / 'cone_model.log'}")
         return 1

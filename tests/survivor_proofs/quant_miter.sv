@@ -82,10 +82,6 @@ module quant_cone
   output memory_pins_t pins
 );
 
-  localparam logic [2:0] ACCUMULATE = 3'd1;
-  localparam logic [2:0] DELAY = 3'd3;
-  localparam logic [2:0] REPORT = 3'd4;
-
   // scan_en is 0 in func mode
   logic scan_en;
 
@@ -115,12 +111,14 @@ module quant_cone
     .busy         (out.subband_busy)
   );
 
-  // occasion sequence
-  logic delay_done;
-  logic quant_done;
+  // occasion sequence, with csie16's registered memory selects
+  logic        delay_done;
+  logic        quant_done;
+  logic [15:0] core_select;
 
   csie_sequencer #(
-    .LANES (LANES)
+    .LANES            (LANES),
+    .SELECT_REGISTERS (1'b1)
   ) u_sequencer (
     .clk            (clk),
     .rst_n          (rst_sync_n),
@@ -135,6 +133,7 @@ module quant_cone
     .cfg_num_delays (cfg_num_delays),
     .cfg_n_sb       (cfg_n_sb),
     .core_state     (out.core_state),
+    .core_select    (core_select),
     .core_ready     (out.core_ready),
     .prb_start      (out.prb_start),
     .n_prb          (out.n_prb),
@@ -237,32 +236,21 @@ module quant_cone
     );
   end
 
-  // memory selection as csie decodes it from the occasion state
-  always_comb begin
-    pins.ce = '0;
-    pins.we = '0;
-    pins.addr = subband_addr;
-    pins.wdata = subband_wdata;
-    case (out.core_state)
-      ACCUMULATE: begin
-        pins.ce = subband_ce;
-        pins.we = subband_we;
-      end
-      DELAY: begin
-        pins.ce = delay_ce;
-        pins.we = delay_we;
-        pins.addr = delay_addr;
-        pins.wdata = delay_wdata;
-      end
-      REPORT: begin
-        pins.ce = quant_ce;
-        pins.we = quant_we;
-        pins.addr = quant_addr;
-        pins.wdata = quant_wdata;
-      end
-      default: ;
-    endcase
-  end
+  // memory selection as csie makes it with SB_SELECT_REGISTERED, from each memory's flags
+  // {subband data, report, delay, accumulate}
+  always_comb
+    for (int a = 0; a < 4; a++) begin
+      pins.ce[a] = core_select[4 * a] & subband_ce[a] | core_select[4 * a + 1] & delay_ce[a]
+                 | core_select[4 * a + 2] & quant_ce[a];
+      pins.we[a] = core_select[4 * a] & subband_we[a] | core_select[4 * a + 1] & delay_we[a]
+                 | core_select[4 * a + 2] & quant_we[a];
+      pins.addr[8 * a +: 8] = {8{core_select[4 * a + 3]}} & subband_addr[8 * a +: 8]
+                            | {8{core_select[4 * a + 1]}} & delay_addr[8 * a +: 8]
+                            | {8{core_select[4 * a + 2]}} & quant_addr[8 * a +: 8];
+      pins.wdata[128 * a +: 128] = {128{core_select[4 * a + 3]}} & subband_wdata[128 * a +: 128]
+                                 | {128{core_select[4 * a + 1]}} & delay_wdata[128 * a +: 128]
+                                 | {128{core_select[4 * a + 2]}} & quant_wdata[128 * a +: 128];
+    end
 
 endmodule
 
@@ -356,10 +344,8 @@ module quant_miter
     started <= 1'b1;
 
   always_comb
-    if (!started) begin
+    if (!started)
       assume (!rst_sync_n);
-      assume (original_rdata == mutant_rdata);
-    end
 
   // Groups come from the despreader to a ready subband stage, in accumulate only and before the sequencer has
   // started the vectors of the occasion's last PRB. The despreader proofs prove this on the original RTL.
@@ -368,7 +354,7 @@ module quant_miter
       assume (original.core_state == ACCUMULATE && original.subband_ready
               && u_orig.u_sequencer.next_prb != u_orig.u_sequencer.n_prb);
 
-  // an armed configuration passed the range check of csie_regs
+  // the sequencer takes an armed configuration, which passed the range check of csie_regs
   logic [9:0] band_end;
   logic [2:0] subband_shift;
   logic [7:0] subband_count;
@@ -377,17 +363,19 @@ module quant_miter
   assign subband_shift = {1'b0, cfg_sb_size} + 3'd2;
   assign subband_count = 8'(band_end >> subband_shift) - 8'({1'b0, cfg_prb_start} >> subband_shift) + 8'd1;
 
-  always_comb begin
-    assume (cfg_n_prb >= 9'd1 && cfg_n_prb <= 9'd273 && {1'b0, cfg_prb_start} + {1'b0, cfg_n_prb} <= 10'd275);
-    assume (cfg_panel <= 2'd2 && cfg_num_delays >= 3'd1 && cfg_num_delays <= 3'd4);
-    assume (subband_count <= 8'd19 && {5'd0, cfg_num_delays} <= subband_count && cfg_n_sb == subband_count[4:0]);
-  end
+  always_comb
+    if (u_orig.u_sequencer.state == IDLE && first_beat) begin
+      assume (cfg_n_prb >= 9'd1 && cfg_n_prb <= 9'd273 && {1'b0, cfg_prb_start} + {1'b0, cfg_n_prb} <= 10'd275);
+      assume (cfg_panel <= 2'd2 && cfg_num_delays >= 3'd1 && cfg_num_delays <= 3'd4);
+      assume (subband_count <= 8'd19 && {5'd0, cfg_num_delays} <= subband_count && cfg_n_sb == subband_count[4:0]);
+    end
 
   // the claim: equal outputs, and equal memory pins but for reads of the mutated quantizer in report
   always_comb
     if (started) begin
       assert (original == mutant);
       assert (original_pins.we == mutant_pins.we);
+      assert ((original_pins.ce & original_pins.we) == (mutant_pins.ce & mutant_pins.we));
       assert (original_pins.addr == mutant_pins.addr);
       assert (original.core_state == REPORT || original_pins.ce == mutant_pins.ce);
       for (int a = 0; a < 4; a++)
@@ -422,6 +410,9 @@ module quant_miter
       if (core != IDLE)
         assert (original.n_sb >= 5'd1 && original.n_sb <= 5'd19 && original.num_delays >= 3'd1
                 && original.num_delays <= 3'd4 && original.panel <= 2'd2);
+      for (int a = 0; a < 4; a++)
+        assert (u_orig.core_select[4 * a +: 4]
+                == {core != DELAY && core != REPORT, core == REPORT, core == DELAY, core == ACCUMULATE});
       assert (!u_orig.u_subband.active || core == ACCUMULATE);
       assert (!original.delay_start || core == DELAY);
       assert (delay_state == IDLE || core == DELAY);
