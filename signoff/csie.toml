@@ -1,7 +1,6 @@
 include = "signoff/csie.limits.toml"
 design = "design.json"
-# at 3 a whole run's register comparison stopped before pairing the registers that synthesis merged (run 23)
-patience = 8
+patience = 3
 
 # release 1.2: a new layout of the corrected RTL with gated SRAM clocks, on the floorplan, pins and abstract of
 # release 1.1

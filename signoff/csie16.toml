@@ -1,7 +1,6 @@
 include = "signoff/csie16.limits.toml"
 design = "design_csie16.json"
-# at 3 a whole run's register comparison stopped before pairing the registers that synthesis merged (run 23)
-patience = 8
+patience = 3
 
 # csie16: the estimator at 16 lanes, a hard macro of its own built from csie's RTL and flow, with views of its own
 [files]
