@@ -6,7 +6,7 @@ Each run that decided something about the floorplan or the placement has a recor
 runs 14 and 15, drawn from its DEF by ``make picture`` (``flow/picture.tcl``). Cell area is that of the standard cells without taps.
 ``csie_routed.png`` is the final layout of run 18, the layout of release 1.2, written by ``make picture-routed``
 (``flow/picture_routed.tcl``) from its DEF. ``csie16_placed.png`` and ``csie16_routed.png`` are csie16's
-placed layout of run 19 and routed closure layout of runs 21d and 22, drawn by ``make csie16-picture`` and ``make
+placed layout of run 19 and routed closure layout of runs 21d, 22 and 23 (release 2.0), drawn by ``make csie16-picture`` and ``make
 csie16-picture-routed``.
 
 =======================  ======================================================================
@@ -30,6 +30,7 @@ record                   subject
 20_csie16_first_pass     run 20, csie16: clock trees to the stream, leakage stage, first sign-off run
 21_csie16_closure        run 21, csie16: register comparison bisected by stage, closure trials 21a to 21d
 22_csie16_signoff        run 22, csie16: sign-off of the closure layout, SIGNOFF OPEN (rtl, record)
+23_release_2_0           run 23, both macros from a clean clone, register comparison, release runs, release 2.0
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from
