@@ -174,6 +174,8 @@ ir-drop-accumulate          2.12% VDD, 2.28% VSS             1.90% VDD, 1.96% VS
 ==========================  ===============================  ===============================
 
 Every figure equals that of release 1.2 (csie, run 18) and run 22 (csie16).
+``.ci/run`` (``make ci``) passed on a clean clone of commit e66bf76 with an
+empty HOME in 1,668 s.
 The routed proofs, which stand in for the register comparison, ran on this
 build with 4 threads:
 
@@ -206,9 +208,6 @@ Not met or not done
   both flags together.
 - csie16's record run was partial (``--only``), and ran beside csie's second
   release run.
-- The whole ``make ci`` was not timed on a clean clone in this run; ``make
-  ci-sources`` passed in 1,886 s on a clean clone of commit 757f4c2, beside
-  csie16's release run.
 - The release bars leave out the extra benches, so the decode run's kill of
   mutant 91 is not counted there (15 of 20 control mutants, at least 14
   needed).
