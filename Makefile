@@ -71,7 +71,6 @@ ci-equiv:
 
 # the surviving mutants' proofs, csie's and csie16's, each with its failure on an observable mutant
 ci-mutant-proof:
-	$(MAKE) -f tests/mutant_proof/proof.mk BUILD=$(BUILD) mutant-proof mutant-proof-selftest
 	$(MAKE) -f tests/survivor_proofs/proof.mk BUILD=$(BUILD) survivor-proofs survivor-proofs-selftest
 
 # the sources' checks side by side with both macros' flows, each flow at its own fixed thread count

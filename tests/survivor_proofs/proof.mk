@@ -1,5 +1,5 @@
-# proofs that csie16's surviving mutants are invisible outside their cones, and each proof's failure on an
-# observable mutant of the same logic
+# proofs that the surviving mutants of csie (the pilot generators) and csie16 are invisible outside their cones,
+# and each proof's failure on an observable mutant of the same logic
 BUILD ?= build
 PROVE = python3 tests/survivor_proofs/prove.py
 HERE = tests/survivor_proofs
@@ -8,6 +8,7 @@ SCRATCH = $(BUILD)/survivor_proofs
 .PHONY: survivor-proofs survivor-proofs-selftest
 
 survivor-proofs:
+	$(PROVE) --job pilot_state --mutation $(HERE)/pilot_state.patch --scratch $(SCRATCH)/pilot_state
 	$(PROVE) --job cross_entry --mutation $(HERE)/cross_entry.patch --scratch $(SCRATCH)/cross_entry
 	$(PROVE) --job subband_mask --mutation $(HERE)/subband_mask.patch --scratch $(SCRATCH)/subband_mask
 	$(PROVE) --job below_mask --mutation $(HERE)/below_mask.patch --scratch $(SCRATCH)/below_mask
@@ -15,6 +16,8 @@ survivor-proofs:
 	$(PROVE) --job quant_enable --mutation $(HERE)/quant_enable.patch --scratch $(SCRATCH)/quant_enable
 
 survivor-proofs-selftest:
+	$(PROVE) --job pilot_state --mutation $(HERE)/pilot_idle_inverted.patch --scratch $(SCRATCH)/pilot_idle_inverted \
+	    --expect-counterexample
 	$(PROVE) --job cross_entry --mutation $(HERE)/cross_entry_bus.patch --scratch $(SCRATCH)/cross_entry_bus \
 	    --expect-counterexample
 	$(PROVE) --job subband_mask --mutation $(HERE)/subband_mask_inverted.patch \

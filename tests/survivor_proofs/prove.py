@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Sequential equivalence of csie16's cone around one surviving mutant and a mutated copy, on a miter."""
+"""Sequential equivalence of the cone around one surviving mutant (of csie or csie16) and a mutated copy, on a miter."""
 
 import argparse
 import re
@@ -11,8 +11,24 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 
+# the pilot generators and the despreader with every module that drives or reads them (front_miter.sv)
+FRONT_CONE = ["csie_axi.sv", "csie_regs.sv", "csie_pilot.sv", "csie_despread.sv", "csie_clock_gate.sv", "csie_vector.sv",
+              "csie_sequencer.sv"]
+
 # cone files, the mutated module, its miter and the flops that stay apart in the model
 JOBS = {
+    # csie (LANES = 12): the pilot generators' idle decode
+    "pilot_state": {
+        "cone": FRONT_CONE,
+        "module": "csie_pilot",
+        "miter": "front_miter",
+        "parameters": {"LANES": 12, "MUTATE_PILOT": 1},
+        "kept": ["g_pilot.u_pilot.state"],
+        "engine": "smtbmc yices",
+        # deep enough for the base case to reach the first accepted beat after an arm
+        "options": ["depth 12", "timeout 900"],
+    },
+    # csie16 (LANES = 16) from here on
     "cross_entry": {
         "cone": ["csie_axi.sv", "csie_regs.sv"],
         "module": "csie_regs",
@@ -21,19 +37,19 @@ JOBS = {
         "engine": "abc pdr",
     },
     "subband_mask": {
-        "cone": ["csie_axi.sv", "csie_regs.sv", "csie_pilot.sv", "csie_despread.sv", "csie_clock_gate.sv",
-                 "csie_vector.sv", "csie_sequencer.sv"],
+        "cone": FRONT_CONE,
         "module": "csie_despread",
-        "miter": "despread_miter",
+        "miter": "front_miter",
+        "parameters": {"LANES": 16, "MUTATE_PILOT": 0},
         "kept": ["g_despread.u_despread.subband_mask"],
         "engine": "smtbmc yices",
         "options": ["depth 12", "timeout 900"],
     },
     "below_mask": {
-        "cone": ["csie_axi.sv", "csie_regs.sv", "csie_pilot.sv", "csie_despread.sv", "csie_clock_gate.sv",
-                 "csie_vector.sv", "csie_sequencer.sv"],
+        "cone": FRONT_CONE,
         "module": "csie_despread",
-        "miter": "despread_miter",
+        "miter": "front_miter",
+        "parameters": {"LANES": 16, "MUTATE_PILOT": 0},
         "kept": ["g_despread.u_despread.below_mask"],
         "engine": "smtbmc yices",
         "options": ["depth 12", "timeout 900"],
@@ -119,7 +135,9 @@ def main():
     # elaboration
     sources = [str(Path("rtl", name).resolve()) for name in job["cone"]]
     sources += [str(mutant), str(HERE / f"{job['miter']}.sv")]
-    elaborate = (f"read_slang {' '.join(sources)} --top {job['miter']} --compat vcs; proc; memory; opt_clean; "
+    overrides = "".join(f" -G {name}={value}" for name, value in job.get("parameters", {}).items())
+    elaborate = (f"read_slang {' '.join(sources)} --top {job['miter']}{overrides} --compat vcs; proc; memory; "
+                 f"opt_clean; "
                  f"write_rtlil {scratch / 'elab.il'}")
     if run(["yosys", "-q", "-p", elaborate], scratch / "elab.log") != 0:
         print(f"FAIL {args.job} proof: elaboration failed, see {scratch / 'elab.log'}")

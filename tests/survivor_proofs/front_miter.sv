@@ -1,8 +1,7 @@
-package pilot_miter_pkg;
+package front_miter_pkg;
 
-  // csie's default
-  localparam int LANES = 12;
-  localparam int SLOT_BITS = (LANES == 8) ? 7 : 6;
+  // the sequencer's slot width at 12 and 16 lanes (front_miter checks it)
+  localparam int SLOT_BITS = 6;
 
   // every signal that leaves the cone for the rest of csie or its ports
   typedef struct packed {
@@ -52,11 +51,13 @@ module ICGx1_ASAP7_75t_R (
 );
 endmodule
 
-// the pilot generators with every module that drives or reads them, wired as in csie
-module pilot_cone
-  import pilot_miter_pkg::*;
+// the pilot generators and the despreader with every module that drives or reads them, wired as in csie
+module front_cone
+  import front_miter_pkg::*;
 #(
-  parameter bit MUTANT = 1'b0
+  parameter int LANES = 16,
+  parameter bit MUTANT_PILOT = 1'b0,
+  parameter bit MUTANT_DESPREAD = 1'b0
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -198,7 +199,7 @@ module pilot_cone
   logic        grp_valid;
   logic        grp_ready;
 
-  if (MUTANT) begin : g_pilot
+  if (MUTANT_PILOT) begin : g_pilot
     csie_pilot_mutant u_pilot (
       .clk           (clk),
       .rst_n         (rst_sync_n),
@@ -224,34 +225,65 @@ module pilot_cone
     );
   end
 
-  csie_despread u_despread (
-    .clk           (clk),
-    .rst_n         (rst_sync_n),
-    .scan_en       (scan_en),
-    .elem_valid    (elem_valid),
-    .elem_ready    (elem_ready),
-    .elem_data     (elem_data),
-    .elem_last     (elem_last),
-    .core_state    (core_state),
-    .cfg_enable    (cfg_enable),
-    .armed         (armed),
-    .cfg_prb_start (cfg_prb_start),
-    .cfg_n_prb     (cfg_n_prb),
-    .cfg_sb_size   (cfg_sb_size),
-    .cfg_scale     (cfg_scale),
-    .pilot_ready   (pilot_ready),
-    .pilot_step    (pilot_step),
-    .pilot_bits    (pilot_bits),
-    .first_beat    (first_beat),
-    .len_error     (len_error),
-    .grp_valid     (grp_valid),
-    .grp_ready     (grp_ready),
-    .grp_index     (grp_index),
-    .grp_data      (grp_data),
-    .grp_prb_last  (grp_prb_last),
-    .grp_sb        (grp_sb),
-    .grp_sb_first  (grp_sb_first)
-  );
+  if (MUTANT_DESPREAD) begin : g_despread
+    csie_despread_mutant u_despread (
+      .clk           (clk),
+      .rst_n         (rst_sync_n),
+      .scan_en       (scan_en),
+      .elem_valid    (elem_valid),
+      .elem_ready    (elem_ready),
+      .elem_data     (elem_data),
+      .elem_last     (elem_last),
+      .core_state    (core_state),
+      .cfg_enable    (cfg_enable),
+      .armed         (armed),
+      .cfg_prb_start (cfg_prb_start),
+      .cfg_n_prb     (cfg_n_prb),
+      .cfg_sb_size   (cfg_sb_size),
+      .cfg_scale     (cfg_scale),
+      .pilot_ready   (pilot_ready),
+      .pilot_step    (pilot_step),
+      .pilot_bits    (pilot_bits),
+      .first_beat    (first_beat),
+      .len_error     (len_error),
+      .grp_valid     (grp_valid),
+      .grp_ready     (grp_ready),
+      .grp_index     (grp_index),
+      .grp_data      (grp_data),
+      .grp_prb_last  (grp_prb_last),
+      .grp_sb        (grp_sb),
+      .grp_sb_first  (grp_sb_first)
+    );
+  end else begin : g_despread
+    csie_despread u_despread (
+      .clk           (clk),
+      .rst_n         (rst_sync_n),
+      .scan_en       (scan_en),
+      .elem_valid    (elem_valid),
+      .elem_ready    (elem_ready),
+      .elem_data     (elem_data),
+      .elem_last     (elem_last),
+      .core_state    (core_state),
+      .cfg_enable    (cfg_enable),
+      .armed         (armed),
+      .cfg_prb_start (cfg_prb_start),
+      .cfg_n_prb     (cfg_n_prb),
+      .cfg_sb_size   (cfg_sb_size),
+      .cfg_scale     (cfg_scale),
+      .pilot_ready   (pilot_ready),
+      .pilot_step    (pilot_step),
+      .pilot_bits    (pilot_bits),
+      .first_beat    (first_beat),
+      .len_error     (len_error),
+      .grp_valid     (grp_valid),
+      .grp_ready     (grp_ready),
+      .grp_index     (grp_index),
+      .grp_data      (grp_data),
+      .grp_prb_last  (grp_prb_last),
+      .grp_sb        (grp_sb),
+      .grp_sb_first  (grp_sb_first)
+    );
+  end
 
   // vector stage, the subband sums are outside the cone
   logic vector_ready;
@@ -354,9 +386,13 @@ module pilot_cone
 
 endmodule
 
-module pilot_miter
-  import pilot_miter_pkg::*;
-(
+// MUTATE_PILOT = 1: the pilot generators are mutated, otherwise the despreader
+module front_miter
+  import front_miter_pkg::*;
+#(
+  parameter int LANES = 16,
+  parameter bit MUTATE_PILOT = 1'b0
+) (
   input  logic         axi_edge,
   input  logic         clk,
   input  logic         axi_clk,
@@ -389,15 +425,22 @@ module pilot_miter
   cone_out_t original;
   cone_out_t mutant;
 
-  pilot_cone #(
-    .MUTANT (1'b0)
+  if (SLOT_BITS != ((LANES == 8) ? 7 : 6))
+    $error("SLOT_BITS does not match LANES");
+
+  front_cone #(
+    .LANES           (LANES),
+    .MUTANT_PILOT    (1'b0),
+    .MUTANT_DESPREAD (1'b0)
   ) u_orig (
     .*,
     .out (original)
   );
 
-  pilot_cone #(
-    .MUTANT (1'b1)
+  front_cone #(
+    .LANES           (LANES),
+    .MUTANT_PILOT    (MUTATE_PILOT),
+    .MUTANT_DESPREAD (!MUTATE_PILOT)
   ) u_mut (
     .*,
     .out (mutant)
@@ -433,23 +476,48 @@ module pilot_miter
 
   logic [2:0] core;
   logic [1:0] pilot_original;
-  logic [1:0] pilot_mutant;
 
   assign core = u_orig.u_sequencer.state;
   assign pilot_original = u_orig.g_pilot.u_pilot.state;
-  assign pilot_mutant = u_mut.g_pilot.u_pilot.state;
 
-  // generator states
-  // The mutated generators move to USED in idle while the original ones wait in HOLD, and drop to LOAD
-  // in report while the original ones stay in USED. Both pairs give the same ready wherever it is read.
-  always_comb
-    if (started)
-      assert ((pilot_original == LOAD && pilot_mutant == LOAD)
-           || (pilot_original == SEEK && pilot_mutant == SEEK && core == IDLE)
-           || (pilot_original == HOLD && pilot_mutant == HOLD && core == IDLE)
-           || (pilot_original == HOLD && pilot_mutant == USED)
-           || (pilot_original == USED && pilot_mutant == USED && core != IDLE)
-           || (pilot_original == USED && pilot_mutant == LOAD && (core == REPORT || core == IDLE)));
+  if (MUTATE_PILOT) begin : g_pilot_relation
+    logic [1:0] pilot_mutant;
+
+    assign pilot_mutant = u_mut.g_pilot.u_pilot.state;
+
+    // generator states
+    // The mutated generators move to USED in idle while the original ones wait in HOLD, and drop to LOAD
+    // in report while the original ones stay in USED. Both pairs give the same ready wherever it is read.
+    always_comb
+      if (started)
+        assert ((pilot_original == LOAD && pilot_mutant == LOAD)
+             || (pilot_original == SEEK && pilot_mutant == SEEK && core == IDLE)
+             || (pilot_original == HOLD && pilot_mutant == HOLD && core == IDLE)
+             || (pilot_original == HOLD && pilot_mutant == USED)
+             || (pilot_original == USED && pilot_mutant == USED && core != IDLE)
+             || (pilot_original == USED && pilot_mutant == LOAD && (core == REPORT || core == IDLE)));
+  end else begin : g_masks
+    // shadowed masks
+    // Outside idle both copies hold the masks of the armed copy, which cannot change until the next arm in idle.
+    // The mutated copy reloads them in every cycle, so in idle the two may differ, where nothing reads them.
+    logic [4:0]  subband_expected;
+    logic [20:0] below_expected;
+
+    assign subband_expected = {u_orig.u_regs.cfg_sb_size == 2'd3, u_orig.u_regs.cfg_sb_size >= 2'd2,
+                               u_orig.u_regs.cfg_sb_size != 2'd0, 2'b11};
+
+    always_comb
+      for (int i = 0; i < 21; i++)
+        below_expected[i] = i + 1 >= int'(u_orig.u_regs.cfg_scale) && i < 20;
+
+    always_comb
+      if (started && core != IDLE) begin
+        assert (u_orig.g_despread.u_despread.subband_mask == subband_expected);
+        assert (u_mut.g_despread.u_despread.subband_mask == subband_expected);
+        assert (u_orig.g_despread.u_despread.below_mask == below_expected);
+        assert (u_mut.g_despread.u_despread.below_mask == below_expected);
+      end
+  end
 
   // arm
   logic armed;
@@ -464,7 +532,13 @@ module pilot_miter
       assert (!armed || core == IDLE);
       assert (!arm_load || armed);
       assert (!armed || u_orig.u_regs.cfg_n_prb != 9'd0);
-      assert (!((pilot_original == SEEK || pilot_original == HOLD) && core == IDLE) || armed);
+      if (MUTATE_PILOT)
+        assert (!((pilot_original == SEEK || pilot_original == HOLD) && core == IDLE) || armed);
+      else begin
+        assert (pilot_original != LOAD || !armed || arm_load);
+        assert (pilot_original != SEEK || (core == IDLE && armed));
+        assert (pilot_original != HOLD || (core == IDLE && armed) || (core == ACCUMULATE && !armed));
+      end
       assert (pilot_original != USED || !armed);
     end
 
@@ -498,17 +572,17 @@ module pilot_miter
   logic [4:0] next_position;
   logic       last_group_held;
 
-  assign proc_active = u_orig.u_despread.proc_active;
-  assign prbs_left = u_orig.u_despread.prbs_left;
-  assign beat = u_orig.u_despread.beat;
-  assign stage_valid = u_orig.u_despread.stage_valid;
-  assign stage_beat = u_orig.u_despread.stage_beat;
-  assign sums_full = u_orig.u_despread.sums_full;
-  assign sums_group = u_orig.u_despread.sums_group;
-  assign rounding_upper = u_orig.u_despread.rounding_upper;
-  assign grp_valid = u_orig.u_despread.grp_valid;
-  assign grp_index = u_orig.u_despread.grp_index;
-  assign group_prbs_left = u_orig.u_despread.group_prbs_left;
+  assign proc_active = u_orig.g_despread.u_despread.proc_active;
+  assign prbs_left = u_orig.g_despread.u_despread.prbs_left;
+  assign beat = u_orig.g_despread.u_despread.beat;
+  assign stage_valid = u_orig.g_despread.u_despread.stage_valid;
+  assign stage_beat = u_orig.g_despread.u_despread.stage_beat;
+  assign sums_full = u_orig.g_despread.u_despread.sums_full;
+  assign sums_group = u_orig.g_despread.u_despread.sums_group;
+  assign rounding_upper = u_orig.g_despread.u_despread.rounding_upper;
+  assign grp_valid = u_orig.g_despread.u_despread.grp_valid;
+  assign grp_index = u_orig.g_despread.u_despread.grp_index;
+  assign group_prbs_left = u_orig.g_despread.u_despread.group_prbs_left;
   assign next_position = stage_valid ? stage_beat : beat;
   assign last_group_held = (stage_valid && stage_beat == 5'd31) || (sums_full && sums_group == 2'd3);
 
@@ -551,6 +625,9 @@ module pilot_miter
                   && !u_orig.u_sequencer.ctrl_clear && u_orig.u_sequencer.antenna == u_orig.u_sequencer.vector_antenna));
       assert (!last_antenna_issued || prb_ready);
       assert (!u_orig.u_sequencer.ctrl_valid || u_orig.u_sequencer.ctrl_slot <= LAST_SLOT);
+      // the quantizer proof assumes this of every group that the subband stage takes
+      if (!MUTATE_PILOT)
+        assert (!original.grp_fire || (core == ACCUMULATE && next_prb != n_prb));
       if (core == ACCUMULATE) begin
         assert (n_prb != 9'd0);
         assert (!proc_active || prbs_left < n_prb);
