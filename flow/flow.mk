@@ -226,7 +226,9 @@ ci-flow:
 
 # from a clean checkout to the layouts and views of both macros, then sign-off and the project's own checks of
 # each, failing if any fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-SIGNOFF_JOBS ?= 8
+# Four checks at a time: in whole runs of eight (run 23), the register comparison's first RTL read of both macros
+# gave way after about 50 minutes to a merged read that failed, while alone at eight it passes (run 24)
+SIGNOFF_JOBS ?= 4
 SIGNOFF_FLAGS ?=
 # macros with hand-off views, built before their sign-off
 MACRO_VIEWS := $(filter csie csie16,$(TOP))
