@@ -226,9 +226,11 @@ ci-flow:
 
 # from a clean checkout to the layouts and views of both macros, then sign-off and the project's own checks of
 # each, failing if any fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
-# Four checks at a time: in whole runs of eight (run 23), the register comparison's first RTL read of both macros
-# gave way after about 50 minutes to a merged read that failed, while alone at eight it passes (run 24)
-SIGNOFF_JOBS ?= 4
+# The command's tool slots (-j), one a core, which its checks queue for. At 4 the register comparison's first RTL
+# read waited over nine minutes for a slot (run 24). At 8 (run 23) nothing of that check ran for about 50 minutes
+# after its first RTL read, in both macros' whole runs, before it fell back to a merged RTL read that failed; alone
+# at 8 it passes. Every core of the machine, then, so that the queue drains sooner.
+SIGNOFF_JOBS ?= 15
 SIGNOFF_FLAGS ?=
 # macros with hand-off views, built before their sign-off
 MACRO_VIEWS := $(filter csie csie16,$(TOP))

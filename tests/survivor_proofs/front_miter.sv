@@ -461,6 +461,12 @@ module front_miter
     if (started)
       assert (original == mutant);
 
+  // the despreader starts an occasion only while armed, so the sequencer takes an armed configuration (the
+  // quantizer proof's assumption, with regs_range)
+  always_comb
+    if (started)
+      assert (!u_orig.first_beat || u_orig.armed);
+
   // the rest proves the claim inductive, and every line is itself proved
   localparam logic [1:0] LOAD = 2'd0;
   localparam logic [1:0] SEEK = 2'd1;

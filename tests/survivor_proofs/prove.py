@@ -29,6 +29,17 @@ JOBS = {
         "options": ["depth 12", "timeout 900"],
     },
     # csie16 (LANES = 16) from here on
+    # a property of one copy, with no mutant: csie_regs arms only a configuration in range (the quantizer proof's
+    # assumption); its self-test patches that copy
+    "regs_range": {
+        "cone": ["csie_axi.sv", "csie_regs.sv"],
+        "module": "csie_regs",
+        "file": "regs_miter",
+        "miter": "regs_range",
+        "single": True,
+        "kept": [],
+        "engine": "abc pdr",
+    },
     "cross_entry": {
         "cone": ["csie_axi.sv", "csie_regs.sv"],
         "module": "csie_regs",
@@ -84,7 +95,7 @@ def run(command, log, cwd=None):
     return result.returncode
 
 
-def mutated_module(job, patch, scratch):
+def mutated_module(job, patch, scratch, rename=True):
     copy = scratch / "rtl"
     shutil.rmtree(copy, ignore_errors=True)
     shutil.copytree("rtl", copy)
@@ -103,6 +114,9 @@ def mutated_module(job, patch, scratch):
     if target is None:
         raise RuntimeError(f"{patch} leaves module {job['module']} unchanged")
 
+    if not rename:
+        return copy / target
+
     # renamed so that both copies elaborate side by side
     text = (copy / target).read_text()
     renamed_text, count = re.subn(rf"\bmodule\s+{job['module']}\b", f"module {job['module']}_mutant", text)
@@ -116,7 +130,8 @@ def mutated_module(job, patch, scratch):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--job", required=True, choices=sorted(JOBS))
-    parser.add_argument("--mutation", required=True, help="patch on one file of rtl/, applied with -p1")
+    parser.add_argument("--mutation", help="patch on one file of rtl/, applied with -p1 (a single-copy job may go "
+                                           "without)")
     parser.add_argument("--scratch", required=True)
     parser.add_argument("--expect-counterexample", action="store_true",
                         help="pass only when the proof fails with a trace from reset")
@@ -126,15 +141,26 @@ def main():
     start = time.monotonic()
     scratch = Path(args.scratch).resolve()
     scratch.mkdir(parents=True, exist_ok=True)
+    single = job.get("single", False)
+    if single and args.mutation is not None and not args.expect_counterexample:
+        print(f"FAIL {args.job} proof: a single-copy job proves rtl/ itself; a patch is for its self-test only")
+        return 1
+    if args.mutation is None and not single:
+        print(f"FAIL {args.job} proof: the job compares a mutant, and no --mutation was given")
+        return 1
     try:
-        mutant = mutated_module(job, args.mutation, scratch)
+        mutant = None if args.mutation is None else mutated_module(job, args.mutation, scratch, rename=not single)
     except (OSError, RuntimeError) as error:
         print(f"FAIL {args.job} proof: {error}")
         return 1
 
-    # elaboration
+    # elaboration; a single-copy job takes the patched file in place of the original
     sources = [str(Path("rtl", name).resolve()) for name in job["cone"]]
-    sources += [str(mutant), str(HERE / f"{job['miter']}.sv")]
+    if single and mutant is not None:
+        sources = [str(mutant) if Path(source).name == mutant.name else source for source in sources]
+    elif mutant is not None:
+        sources.append(str(mutant))
+    sources.append(str(HERE / f"{job.get('file', job['miter'])}.sv"))
     overrides = "".join(f" -G {name}={value}" for name, value in job.get("parameters", {}).items())
     elaborate = (f"read_slang {' '.join(sources)} --top {job['miter']}{overrides} --compat vcs; proc; memory; "
                  f"opt_clean; "
@@ -182,7 +208,10 @@ def main():
         return 1
 
     if status == "PASS" and returncode == 0:
-        print(f"PASS {name} proof: {args.mutation} is equivalent at the cone outputs ({elapsed:.0f} s)")
+        if single:
+            print(f"PASS {name} proof: every assertion holds on {job['module']} from rtl/ ({elapsed:.0f} s)")
+        else:
+            print(f"PASS {name} proof: {args.mutation} is equivalent at the cone outputs ({elapsed:.0f} s)")
         return 0
     print(f"FAIL {name} proof: {args.mutation} gave {status} (sby exit {returncode}), "
           f"see {scratch / name / 'logfile.txt'} ({elapsed:.0f} s)")

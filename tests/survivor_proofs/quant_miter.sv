@@ -354,7 +354,7 @@ module quant_miter
       assume (original.core_state == ACCUMULATE && original.subband_ready
               && u_orig.u_sequencer.next_prb != u_orig.u_sequencer.n_prb);
 
-  // the sequencer takes an armed configuration, which passed the range check of csie_regs
+  // the sequencer takes an armed configuration, which passed the range check of csie_regs (proved by regs_range)
   logic [9:0] band_end;
   logic [2:0] subband_shift;
   logic [7:0] subband_count;

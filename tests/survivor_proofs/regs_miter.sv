@@ -163,6 +163,50 @@ module regs_cone
 
 endmodule
 
+// the clocks and resets around the registers, for regs_miter and regs_range
+module regs_env (
+  input  logic clk,
+  input  logic axi_edge,
+  input  logic rst_sync_n,
+  input  logic axi_rst_sync_n,
+  output logic started
+);
+
+  // both resets on the first clk edge, which is also an axi_clk edge
+  logic first_done = 1'b0;
+  logic last_axi_edge = 1'b1;
+  logic last_axi_rst_n = 1'b0;
+  logic last_rst_n = 1'b0;
+  logic rst_fell = 1'b0;
+
+  assign started = first_done;
+
+  always_ff @(posedge clk) begin
+    first_done <= 1'b1;
+    last_axi_edge <= axi_edge;
+    last_axi_rst_n <= axi_rst_sync_n;
+    last_rst_n <= rst_sync_n;
+    rst_fell <= last_rst_n && !rst_sync_n;
+  end
+
+  always_comb
+    if (!started)
+      assume (!rst_sync_n && !axi_rst_sync_n && axi_edge);
+
+  // axi_clk is clk divided by two, and axi_rst_n comes from a flop on axi_clk
+  always_comb
+    if (started) begin
+      assume (axi_edge != last_axi_edge);
+      assume (last_axi_edge || axi_rst_sync_n == last_axi_rst_n);
+    end
+
+  // rst_n is asserted for at least 16 clk cycles; two are enough here, so an axi_clk edge always sees it
+  always_comb
+    if (started && rst_fell)
+      assume (!rst_sync_n);
+
+endmodule
+
 module regs_miter
   import regs_miter_pkg::*;
 (
@@ -212,36 +256,9 @@ module regs_miter
     .cov_entry (mutant_entry)
   );
 
-  // both resets on the first clk edge, which is also an axi_clk edge
-  logic started = 1'b0;
-  logic last_axi_edge = 1'b1;
-  logic last_axi_rst_n = 1'b0;
-  logic last_rst_n = 1'b0;
-  logic rst_fell = 1'b0;
+  logic started;
 
-  always_ff @(posedge clk) begin
-    started <= 1'b1;
-    last_axi_edge <= axi_edge;
-    last_axi_rst_n <= axi_rst_sync_n;
-    last_rst_n <= rst_sync_n;
-    rst_fell <= last_rst_n && !rst_sync_n;
-  end
-
-  always_comb
-    if (!started)
-      assume (!rst_sync_n && !axi_rst_sync_n && axi_edge);
-
-  // axi_clk is clk divided by two, and axi_rst_n comes from a flop on axi_clk
-  always_comb
-    if (started) begin
-      assume (axi_edge != last_axi_edge);
-      assume (last_axi_edge || axi_rst_sync_n == last_axi_rst_n);
-    end
-
-  // rst_n is asserted for at least 16 clk cycles; two are enough here, so an axi_clk edge always sees it
-  always_comb
-    if (started && rst_fell)
-      assume (!rst_sync_n);
+  regs_env u_env (.*);
 
   // the twins of the kept flops start from the same value
   always_comb
@@ -255,6 +272,72 @@ module regs_miter
     if (started) begin
       assert (original == mutant);
       assert (!original.cov_req || original_entry == mutant_entry);
+    end
+
+endmodule
+
+// the quantizer proof's assumption on csie_regs alone: an armed configuration is in range, with the subband count
+// that it was armed with. The sequencer takes the configuration on first_beat in idle, and the despreader raises
+// first_beat only while armed (csie_despread.sv, first_beat).
+module regs_range
+  import regs_miter_pkg::*;
+(
+  input  logic         axi_edge,
+  input  logic         clk,
+  input  logic         axi_clk,
+  input  logic         rst_sync_n,
+  input  logic         axi_rst_sync_n,
+  input  logic [13:0]  s_axi_awaddr,
+  input  logic [2:0]   s_axi_awprot,
+  input  logic         s_axi_awvalid,
+  input  logic [31:0]  s_axi_wdata,
+  input  logic [3:0]   s_axi_wstrb,
+  input  logic         s_axi_wvalid,
+  input  logic         s_axi_bready,
+  input  logic [13:0]  s_axi_araddr,
+  input  logic [2:0]   s_axi_arprot,
+  input  logic         s_axi_arvalid,
+  input  logic         s_axi_rready,
+  input  logic [2:0]   core_state,
+  input  logic         core_ready,
+  input  logic         core_len_error,
+  input  logic         first_beat,
+  input  logic         occ_done,
+  input  logic         cov_valid,
+  input  logic [63:0]  cov_data
+);
+
+  regs_out_t  out;
+  logic [9:0] entry;
+
+  regs_cone #(
+    .MUTANT (1'b0)
+  ) u_regs (
+    .*,
+    .out       (out),
+    .cov_entry (entry)
+  );
+
+  logic started;
+
+  regs_env u_env (.*);
+
+  // the terms that the quantizer proof assumes, on the configuration that the registers hand to the sequencer
+  logic [9:0] band_end;
+  logic [2:0] subband_shift;
+  logic [7:0] subband_count;
+
+  assign band_end = {1'b0, out.cfg_prb_start} + {1'b0, out.cfg_n_prb} - 10'd1;
+  assign subband_shift = {1'b0, out.cfg_sb_size} + 3'd2;
+  assign subband_count = 8'(band_end >> subband_shift) - 8'({1'b0, out.cfg_prb_start} >> subband_shift) + 8'd1;
+
+  always_comb
+    if (started && out.armed) begin
+      assert (out.cfg_n_prb >= 9'd1 && out.cfg_n_prb <= 9'd273
+              && {1'b0, out.cfg_prb_start} + {1'b0, out.cfg_n_prb} <= 10'd275);
+      assert (out.cfg_panel <= 2'd2 && out.cfg_num_delays >= 3'd1 && out.cfg_num_delays <= 3'd4);
+      assert (subband_count <= 8'd19 && {5'd0, out.cfg_num_delays} <= subband_count
+              && out.cfg_n_sb == subband_count[4:0]);
     end
 
 endmodule
