@@ -29,13 +29,13 @@ JOBS = {
         "options": ["depth 12", "timeout 900"],
     },
     # csie16 (LANES = 16) from here on
-    # a property of one copy, with no mutant: csie_regs arms only a configuration in range (the quantizer proof's
-    # assumption); its self-test patches that copy
+    # a property of csie_regs, with no mutant (both copies of the miter alike): it arms only a configuration in
+    # range (the quantizer proof's assumption); its self-test patches both copies
     "regs_range": {
         "cone": ["csie_axi.sv", "csie_regs.sv"],
         "module": "csie_regs",
-        "file": "regs_miter",
-        "miter": "regs_range",
+        "miter": "regs_miter",
+        "parameters": {"RANGE_ONLY": 1},
         "single": True,
         "kept": [],
         "engine": "abc pdr",
@@ -160,7 +160,7 @@ def main():
         sources = [str(mutant) if Path(source).name == mutant.name else source for source in sources]
     elif mutant is not None:
         sources.append(str(mutant))
-    sources.append(str(HERE / f"{job.get('file', job['miter'])}.sv"))
+    sources.append(str(HERE / f"{job['miter']}.sv"))
     overrides = "".join(f" -G {name}={value}" for name, value in job.get("parameters", {}).items())
     elaborate = (f"read_slang {' '.join(sources)} --top {job['miter']}{overrides} --compat vcs; proc; memory; "
                  f"opt_clean; "

@@ -163,7 +163,7 @@ module regs_cone
 
 endmodule
 
-// the clocks and resets around the registers, for regs_miter and regs_range
+// the clocks and resets around the registers
 module regs_env (
   input  logic clk,
   input  logic axi_edge,
@@ -207,9 +207,14 @@ module regs_env (
 
 endmodule
 
+// RANGE_ONLY = 1 (job regs_range): both copies are the registers of rtl/, or both the patched ones of a self-test,
+// and what counts is the range of an armed configuration, which the quantizer proof assumes. The sequencer takes
+// the configuration on first_beat in idle, and the despreader raises first_beat only while armed (front_miter.sv).
 module regs_miter
   import regs_miter_pkg::*;
-(
+#(
+  parameter bit RANGE_ONLY = 1'b0
+) (
   input  logic         axi_edge,
   input  logic         clk,
   input  logic         axi_clk,
@@ -249,7 +254,7 @@ module regs_miter
   );
 
   regs_cone #(
-    .MUTANT (1'b1)
+    .MUTANT (!RANGE_ONLY)
   ) u_mut (
     .*,
     .out       (mutant),
@@ -274,70 +279,22 @@ module regs_miter
       assert (!original.cov_req || original_entry == mutant_entry);
     end
 
-endmodule
-
-// the quantizer proof's assumption on csie_regs alone: an armed configuration is in range, with the subband count
-// that it was armed with. The sequencer takes the configuration on first_beat in idle, and the despreader raises
-// first_beat only while armed (csie_despread.sv, first_beat).
-module regs_range
-  import regs_miter_pkg::*;
-(
-  input  logic         axi_edge,
-  input  logic         clk,
-  input  logic         axi_clk,
-  input  logic         rst_sync_n,
-  input  logic         axi_rst_sync_n,
-  input  logic [13:0]  s_axi_awaddr,
-  input  logic [2:0]   s_axi_awprot,
-  input  logic         s_axi_awvalid,
-  input  logic [31:0]  s_axi_wdata,
-  input  logic [3:0]   s_axi_wstrb,
-  input  logic         s_axi_wvalid,
-  input  logic         s_axi_bready,
-  input  logic [13:0]  s_axi_araddr,
-  input  logic [2:0]   s_axi_arprot,
-  input  logic         s_axi_arvalid,
-  input  logic         s_axi_rready,
-  input  logic [2:0]   core_state,
-  input  logic         core_ready,
-  input  logic         core_len_error,
-  input  logic         first_beat,
-  input  logic         occ_done,
-  input  logic         cov_valid,
-  input  logic [63:0]  cov_data
-);
-
-  regs_out_t  out;
-  logic [9:0] entry;
-
-  regs_cone #(
-    .MUTANT (1'b0)
-  ) u_regs (
-    .*,
-    .out       (out),
-    .cov_entry (entry)
-  );
-
-  logic started;
-
-  regs_env u_env (.*);
-
   // the terms that the quantizer proof assumes, on the configuration that the registers hand to the sequencer
   logic [9:0] band_end;
   logic [2:0] subband_shift;
   logic [7:0] subband_count;
 
-  assign band_end = {1'b0, out.cfg_prb_start} + {1'b0, out.cfg_n_prb} - 10'd1;
-  assign subband_shift = {1'b0, out.cfg_sb_size} + 3'd2;
-  assign subband_count = 8'(band_end >> subband_shift) - 8'({1'b0, out.cfg_prb_start} >> subband_shift) + 8'd1;
+  assign band_end = {1'b0, original.cfg_prb_start} + {1'b0, original.cfg_n_prb} - 10'd1;
+  assign subband_shift = {1'b0, original.cfg_sb_size} + 3'd2;
+  assign subband_count = 8'(band_end >> subband_shift) - 8'({1'b0, original.cfg_prb_start} >> subband_shift) + 8'd1;
 
   always_comb
-    if (started && out.armed) begin
-      assert (out.cfg_n_prb >= 9'd1 && out.cfg_n_prb <= 9'd273
-              && {1'b0, out.cfg_prb_start} + {1'b0, out.cfg_n_prb} <= 10'd275);
-      assert (out.cfg_panel <= 2'd2 && out.cfg_num_delays >= 3'd1 && out.cfg_num_delays <= 3'd4);
-      assert (subband_count <= 8'd19 && {5'd0, out.cfg_num_delays} <= subband_count
-              && out.cfg_n_sb == subband_count[4:0]);
+    if (RANGE_ONLY && started && original.armed) begin
+      assert (original.cfg_n_prb >= 9'd1 && original.cfg_n_prb <= 9'd273
+              && {1'b0, original.cfg_prb_start} + {1'b0, original.cfg_n_prb} <= 10'd275);
+      assert (original.cfg_panel <= 2'd2 && original.cfg_num_delays >= 3'd1 && original.cfg_num_delays <= 3'd4);
+      assert (subband_count <= 8'd19 && {5'd0, original.cfg_num_delays} <= subband_count
+              && original.cfg_n_sb == subband_count[4:0]);
     end
 
 endmodule
