@@ -317,7 +317,7 @@ or checks of the model (``model/check_model.py``) and of the flow.
        (``equiv-final-clones-selftest``), and the bisection of the
        register comparison by stage; run 22: the register comparison on
        csie16's closure layout; run 23: the same comparison passes on the
-       released layout
+       released layout alone; run 24: it passes in both release runs
    * - DR-32
      - the occasion state selects the write data of all four subband SRAMs,
        which stand in the corners about 110 um from the sequencer, in one

@@ -455,7 +455,7 @@ csie's RTL and layout flow. Its top module csie16 holds csie at LANES = 16
 scan chains, so the sections above hold for it except where this section
 says otherwise. The figures of this section come from its closure layout (runs 21 and
 22, commit ed3f62d's flow) and from the views written from that layout. Release 2.0
-(run 23) is the same layout, rebuilt from a clean clone with the same DEF and views.
+(run 23, signed off in run 24) is the same layout, rebuilt from a clean clone with the same DEF and views.
 
 Views
 ~~~~~

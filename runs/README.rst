@@ -31,6 +31,7 @@ record                   subject
 21_csie16_closure        run 21, csie16: register comparison bisected by stage, closure trials 21a to 21d
 22_csie16_signoff        run 22, csie16: sign-off of the closure layout, SIGNOFF OPEN (rtl, record)
 23_release_2_0           run 23, both macros from a clean clone, register comparison, release runs, release 2.0
+24_release_2_0_signed    run 24, the register comparison queued for tool slots; both release runs at 15 slots, SIGNOFF PASS
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from
