@@ -139,6 +139,7 @@ module csie #(
     .core_len_error  (len_error),
     .first_beat      (first_beat),
     .occ_done        (occ_done),
+    .last_word       (rpt_valid && rpt_ready && rpt_last),
     .cov_req         (cov_req),
     .cov_entry       (cov_entry),
     .cov_valid       (cov_valid),

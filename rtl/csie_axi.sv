@@ -40,6 +40,11 @@ module csie_axi (
   } state_t;
 
   state_t state;
+  logic   write_transfer;
+  logic   read_transfer;
+
+  assign write_transfer = state == WRITE_ACCEPT && s_axi_awvalid && s_axi_wvalid;
+  assign read_transfer = state == READ_ACCEPT && s_axi_arvalid;
 
   // handshake and state
   always_ff @(posedge clk) begin
@@ -65,16 +70,17 @@ module csie_axi (
             s_axi_arready <= 1'b1;
           end
         end
+        // the ready outputs are high here; a request withdrawn at an axi reset did not transfer
         WRITE_ACCEPT: begin
-          state <= BUSY;
+          state <= write_transfer ? BUSY : IDLE;
           s_axi_awready <= 1'b0;
           s_axi_wready <= 1'b0;
-          req_valid <= 1'b1;
+          req_valid <= write_transfer;
         end
         READ_ACCEPT: begin
-          state <= BUSY;
+          state <= read_transfer ? BUSY : IDLE;
           s_axi_arready <= 1'b0;
-          req_valid <= 1'b1;
+          req_valid <= read_transfer;
         end
         BUSY: begin
           if (resp_valid && req_write) begin
@@ -106,12 +112,12 @@ module csie_axi (
 
   // request capture
   always_ff @(posedge clk) begin
-    if (state == WRITE_ACCEPT) begin
+    if (write_transfer) begin
       req_write <= 1'b1;
       req_addr <= s_axi_awaddr;
       req_wdata <= s_axi_wdata;
       req_wstrb <= s_axi_wstrb;
-    end else if (state == READ_ACCEPT) begin
+    end else if (read_transfer) begin
       req_write <= 1'b0;
       req_addr <= s_axi_araddr;
     end

@@ -44,6 +44,7 @@ module csie_regs #(
   input  logic         core_len_error,
   input  logic         first_beat,
   input  logic         occ_done,
+  input  logic         last_word,
 
   output logic         cov_req,
   output logic [9:0]   cov_entry,
@@ -410,20 +411,33 @@ module csie_regs #(
 
   // occasion counter and done event
   logic [15:0] occ_count;
+  logic        word_taken;
+  logic        word_counted;
   logic        done_first;
   logic        done_second;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occ_count <= '0;
+    end else if (occ_done) begin
+      occ_count <= occ_count + 16'd1;
+    end
+  end
+
+  // the done event starts at the ports' handshake of the last report word, which can complete on the two
+  // edges after the rst_n pin falls, and is cleared only with IRQ_STATUS; word_counted keeps it in step with
+  // occ_done
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      word_taken <= 1'b0;
+      word_counted <= 1'b0;
       done_first <= 1'b0;
       done_second <= 1'b0;
     end else begin
-      done_first <= occ_done;
+      word_taken <= last_word;
+      word_counted <= word_taken;
+      done_first <= word_counted;
       done_second <= done_first;
-      if (occ_done) begin
-        occ_count <= occ_count + 16'd1;
-      end
     end
   end
 

@@ -85,6 +85,7 @@ module front_cone
   input  logic         beam_done,
   input  logic         delay_done,
   input  logic         quant_done,
+  input  logic         last_word,
   output cone_out_t    out
 );
 
@@ -186,6 +187,7 @@ module front_cone
     .core_len_error  (len_error),
     .first_beat      (first_beat),
     .occ_done        (occ_done),
+    .last_word       (last_word),
     .cov_req         (cov_req),
     .cov_entry       (cov_entry),
     .cov_valid       (cov_valid),
@@ -419,7 +421,8 @@ module front_miter
   input  logic         readback_idle,
   input  logic         beam_done,
   input  logic         delay_done,
-  input  logic         quant_done
+  input  logic         quant_done,
+  input  logic         last_word
 );
 
   cone_out_t original;

@@ -55,6 +55,7 @@ module regs_cone
   input  logic         core_len_error,
   input  logic         first_beat,
   input  logic         occ_done,
+  input  logic         last_word,
   input  logic         cov_valid,
   input  logic [63:0]  cov_data,
   output regs_out_t    out,
@@ -105,6 +106,7 @@ module regs_cone
       .core_len_error (core_len_error),
       .first_beat     (first_beat),
       .occ_done       (occ_done),
+      .last_word      (last_word),
       .cov_req        (out.cov_req),
       .cov_entry      (cov_entry),
       .cov_valid      (cov_valid),
@@ -154,6 +156,7 @@ module regs_cone
       .core_len_error (core_len_error),
       .first_beat     (first_beat),
       .occ_done       (occ_done),
+      .last_word      (last_word),
       .cov_req        (out.cov_req),
       .cov_entry      (cov_entry),
       .cov_valid      (cov_valid),
@@ -236,6 +239,7 @@ module regs_miter
   input  logic         core_len_error,
   input  logic         first_beat,
   input  logic         occ_done,
+  input  logic         last_word,
   input  logic         cov_valid,
   input  logic [63:0]  cov_data
 );
