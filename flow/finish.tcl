@@ -40,10 +40,12 @@ write_sdc $results_dir/final.sdc
 set drc_report $reports_dir/6_final_drc.rpt
 drt::check_drc -output_file $drc_report
 append_line $summary "drc markers [count_router_violations $drc_report]"
+hook check_routed_wiring $summary
 append_line $summary [format "signal wire %.0f um" [signal_wire_length]]
 
-# timing and limits on extracted wires
-extract_routed $results_dir/final.spef
+# timing and limits on extracted wires; the hand-off SPEF and both timing models come from this extraction, which
+# stops on an open
+extract_routed $results_dir/final.spef 0
 report_corner_slack $summary "final"
 file delete $reports_dir/6_final_clocks.txt
 foreach corner {ss ff} {

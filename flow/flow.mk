@@ -220,7 +220,10 @@ ci-flow:
 	$(MAKE) gds
 	python3 scripts/flow_gate.py $(PNR)/reports/5_eco_summary.txt
 	python3 scripts/flow_gate.py $(PNR)/reports/6_final_summary.txt
-	python3 scripts/flow_gate.py --selftest-bad x > $(PNR)/logs/flow_gate_selftest.log; test $$? -eq 1
+	for bad in slack wiring no-wiring-count; do \
+	    python3 scripts/flow_gate.py --selftest-bad $$bad x > $(PNR)/logs/flow_gate_selftest_$$bad.log; \
+	    test $$? -eq 1 || { echo "the flow gate passed a summary with a fault ($$bad)"; exit 1; }; \
+	done
 	$(if $(filter csie,$(TOP)),echo "$(RELEASE_DEF_SHA256)  $(PNR)/final.def" | sha256sum -c - || \
 	    { echo "the rebuilt layout of csie differs from release 1.2"; exit 1; })
 

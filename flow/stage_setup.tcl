@@ -95,8 +95,13 @@ proc append_line {file text} {
 }
 
 # extracted wires reach the timer through a SPEF, as at sign-off
-proc extract_routed {spef} {
-  extract_parasitics -ext_model_file $::rc_rules {*}[hook extraction_options]
+# with allow_opens 0 the extraction stops on an open instead of reading timing around it
+proc extract_routed {spef {allow_opens 1}} {
+  if {$allow_opens} {
+    extract_parasitics -ext_model_file $::rc_rules {*}[hook extraction_options]
+  } else {
+    extract_parasitics -ext_model_file $::rc_rules
+  }
   write_spef $spef
   read_spef $spef
 }
