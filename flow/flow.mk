@@ -210,10 +210,10 @@ handoff: $(RELEASE_PNR)/final.gds
 	cp $(RELEASE_PNR)/final.spef $(HANDOFF)/$(TOP).spef
 	ls -l $(HANDOFF)
 
-# the layout of release 1.2 through detailed routing, leakage recovery and the GDS, failing on a router violation
+# the layout through detailed routing, leakage recovery and the GDS, failing on a router violation, a wiring fault
 # or a negative slack that signoff/pending does not list
-# csie's layout stays that of release 1.2: its rebuilt DEF must equal the released one byte for byte
-RELEASE_DEF_SHA256 := 61ff149fd7544b0f2fc07f33f1b8327c14246d03238ccc2792784b98c0111239
+# csie's rebuilt DEF must equal release 2.1's byte for byte
+RELEASE_DEF_SHA256 := 6d474d64ab3c587b3c949dafd74d2b1161dc8ae6cd54e45269ea929feacc56f8
 
 ci-flow:
 	$(MAKE) synth
@@ -225,7 +225,7 @@ ci-flow:
 	    test $$? -eq 1 || { echo "the flow gate passed a summary with a fault ($$bad)"; exit 1; }; \
 	done
 	$(if $(filter csie,$(TOP)),echo "$(RELEASE_DEF_SHA256)  $(PNR)/final.def" | sha256sum -c - || \
-	    { echo "the rebuilt layout of csie differs from release 1.2"; exit 1; })
+	    { echo "the rebuilt layout of csie differs from release 2.1"; exit 1; })
 
 # from a clean checkout to the layouts and views of both macros, then sign-off and the project's own checks of
 # each, failing if any fails; SIGNOFF_FLAGS=--record renews runs/signoff.csv
