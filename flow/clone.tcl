@@ -253,3 +253,107 @@ proc check_clone_counts {patterns limit lane_patterns lanes} {
   }
   puts "clone: counts checked on [dict size $copies] registers and their copies"
 }
+
+# the copies of each matched register, by original name
+proc register_copies {patterns} {
+  set copies [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_scan_flop $inst]} {
+      continue
+    }
+    set original [regsub {_clone\d+$} [$inst getName] ""]
+    foreach pattern $patterns {
+      if {[string match $pattern $original]} {
+        dict lappend copies $original $inst
+        break
+      }
+    }
+  }
+  return $copies
+}
+
+# the net of a copy that gives a load the parity it needs, or "" if the copy has none
+proc copy_net {copy parity} {
+  set output [[$copy findITerm QN] getNet]
+  if {!$parity} {
+    return $output
+  }
+  foreach iterm [$output getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [is_inverter $inst]} {
+      return [[signal_output $inst] getNet]
+    }
+  }
+  return ""
+}
+
+# Repair after the clone stage can split a gate into two that both read a copy, so the ECO moves such loads to the
+# nearest copy of the same register that has room, on a net of the same polarity, and the wires of both nets are
+# taken up to be routed again.
+proc rebalance_copies {patterns limit} {
+  set size [expr {$limit - 1}]
+  set moved 0
+  set over {}
+  dict for {original insts} [register_copies $patterns] {
+    if {[llength $insts] < 2} {
+      continue
+    }
+    set counts [dict create]
+    set all_leaves [dict create]
+    foreach inst $insts {
+      set leaves [lindex [register_loads $inst] 0]
+      dict set counts $inst [llength $leaves]
+      dict set all_leaves $inst $leaves
+    }
+    foreach inst $insts {
+      set leaves [dict get $all_leaves $inst]
+      while {[dict get $counts $inst] > $size} {
+        set best ""
+        foreach leaf $leaves {
+          lassign $leaf iterm parity x y
+          if {$iterm eq "port"} {
+            continue
+          }
+          foreach other $insts {
+            if {$other eq $inst || [dict get $counts $other] >= $size} {
+              continue
+            }
+            set net [copy_net $other $parity]
+            if {$net eq ""} {
+              continue
+            }
+            lassign [location_of $other] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+              set best [list $distance $leaf $other $net]
+            }
+          }
+        }
+        if {$best eq ""} {
+          lappend over "[$inst getName] ([dict get $counts $inst] loads)"
+          break
+        }
+        lassign $best distance leaf other net
+        set iterm [lindex $leaf 0]
+        puts [format "clone: %s/%s moved from %s to %s, %.1f um" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+          [$inst getName] [$other getName] [expr {double($distance) / [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+        set old_net [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $net
+        foreach touched [list $old_net $net] {
+          if {[$touched getWire] ne "NULL"} {
+            odb::dbWire_destroy [$touched getWire]
+          }
+        }
+        set leaves [lsearch -all -inline -not -exact $leaves $leaf]
+        dict incr counts $inst -1
+        dict incr counts $other
+        incr moved
+      }
+    }
+  }
+  if {[llength $over] > 0} {
+    error "clone: no copy with room for the loads of [join $over {, }]"
+  }
+  return $moved
+}

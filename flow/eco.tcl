@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] stage_setup.tcl]
+source $flow_dir/scan.tcl
+source $flow_dir/clone.tcl
 
 read_corner_libraries
 read_db $results_dir/5_route.odb
@@ -18,6 +20,7 @@ repair_design
 repair_outside_loops -setup -setup_margin 2
 pad_accumulate_branches $hold_margin {}
 repair_outside_loops -hold -hold_margin $hold_margin
+append_line $summary "loads moved between register copies [rebalance_copies $clone_register_patterns $clone_fanout_limit]"
 detailed_placement
 check_placement
 global_route -end_incremental

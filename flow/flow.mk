@@ -116,7 +116,7 @@ $(PNR)/5_route.odb: $(PNR)/route.sha
 	cat $(PNR)/reports/5_route_summary.txt
 
 $(PNR)/eco.sha: $(PNR)/5_route.odb FORCE
-	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/eco.tcl -- $(PNR_SETTINGS)
+	@scripts/stamp.sh $@ $< $(LATE_INPUTS) flow/eco.tcl flow/scan.tcl flow/clone.tcl -- $(PNR_SETTINGS)
 
 $(PNR)/5_eco.odb: $(PNR)/eco.sha
 	$(call late-stage,flow/eco.tcl,5_3_eco)
