@@ -478,6 +478,7 @@ module csie_tb;
 
   int rpt_ready_pct;
   bit rpt_hold;
+  bit sink_manual;
   int rpt_words_seen;
   longint rpt_pop_cycle;
   bit hold_rpt;
@@ -489,7 +490,7 @@ module csie_tb;
     forever begin
       @(drive_ev);
       rng_sink = xorshift(rng_sink);
-      rpt_ready = !rpt_hold && (rpt_ready_pct >= 100 || (rng_sink % 100) < rpt_ready_pct);
+      if (!sink_manual) rpt_ready = !rpt_hold && (rpt_ready_pct >= 100 || (rng_sink % 100) < rpt_ready_pct);
     end
   endtask
 
@@ -1092,6 +1093,7 @@ module csie_tb;
     occ_count_expected = 0;
     rpt_ready_pct = 100;
     rpt_hold = 1'b0;
+    sink_manual = 1'b0;
     rpt_words_seen = 0;
     rpt_pop_cycle = -1;
     hold_rpt = 1'b0;
@@ -1161,6 +1163,8 @@ module csie_tb;
       end
     join
     wait_report_done("workload");
+    $display("%0d: last beat at clk cycle %0d, last report word at %0d, %0d cycles later", clk_cycle, occ_last_beat,
+             rpt_pop_cycle, rpt_pop_cycle - occ_last_beat);
     cycles = occ_last_beat - occ_first_beat;
     $display("FIGURE lanes %0d", lanes);
     $display("FIGURE occasion_cycles %0d", cycles);
@@ -1875,6 +1879,60 @@ module csie_tb;
     if (seen !== 3'b110) fail($sformatf("%s before edges 1, 2 and 3 after %s fell: %b, expected 110", name, pin, seen));
   endtask
 
+  // rpt_ready is held low under the last report word and raised for one clk edge L, an axi_clk edge. rst_n falls
+  // after L (fall_edges 0) or one or two clk edges before it, so the word still moves and its done must be kept
+  task automatic last_word_meets_reset(input int slot, input int fall_edges, input string what);
+    longint start;
+    longint aim;
+    longint fall_cycle;
+    arm_block(32'h3, case_cfg[slot][0], 1'b1);
+    sink_manual = 1'b1;
+    start = clk_cycle;
+    fork
+      stream_case(slot);
+      do begin
+        @(drive_ev);
+        rpt_ready = !(rpt_valid === 1'b1 && rpt_last === 1'b1);
+      end while (rpt_ready && clk_cycle - start < 200000);
+    join
+    if (rpt_ready !== 1'b0 || rpt_expect.size() != 1) begin
+      fail($sformatf("%s: last report word not held (%0d words outstanding)", what, rpt_expect.size()));
+      sink_manual = 1'b0;
+      return;
+    end
+    wait_cycles(10);
+
+    // the next clk edge is an axi_clk edge when axi_clk is low between edges
+    while (axi_clk !== 1'b0) @(drive_ev);
+    aim = clk_cycle + 2;
+    fall_cycle = aim + 1 - longint'(fall_edges);
+    fork
+      begin
+        while (clk_cycle < aim) @(drive_ev);
+        rpt_ready = 1'b1;
+        @(drive_ev);
+        rpt_ready = 1'b0;
+      end
+      begin
+        while (clk_cycle < fall_cycle - 1) @(drive_ev);
+        core_reset_now(16);
+      end
+    join
+    sink_manual = 1'b0;
+    if (!occ_reported || occ_reported_cycle != aim || rst_assert_cycle != fall_cycle)
+      fail($sformatf("%s: last word accepted at sample point %0d, rst_n fell in clk cycle %0d, aimed at %0d and %0d", what,
+                     occ_reported ? occ_reported_cycle : -1, rst_assert_cycle, aim, fall_cycle));
+
+    // rst_n does not act on IRQ_STATUS, which sits in the axi_clk domain
+    wait_cycles(60);
+    check_read(A_IRQ, 32'h1, 32'hFFFF_FFFF, {what, ": IRQ_STATUS.done"});
+    check_irq(1'b1, {what, ": irq with IRQ_STATUS.done and irq_enable"});
+    write_reg(A_IRQ, 32'h1);
+    check_read(A_IRQ, 32'h0, 32'hFFFF_FFFF, {what, ": IRQ_STATUS after clear"});
+    check_irq(1'b0, {what, ": irq after clear"});
+    check_after_core_reset(what);
+  endtask
+
   task automatic test_reset_core();
     int cut;
     load_case(0, "small3");
@@ -1942,6 +2000,15 @@ module csie_tb;
     run_case(0, 1'b1);
     check_read(A_OCC_COUNT, 32'd1, 32'hFFFF_FFFF, "OCC_COUNT after reset and one occasion");
 
+    note("last report word of small0 against rst_n, irq_enable set: IRQ_STATUS.done must survive");
+    load_case(1, "small0");
+    write_cfg(1);
+    last_word_meets_reset(1, 0, "last report word on the axi_clk edge before rst_n fell");
+    last_word_meets_reset(1, 1, "last report word on the first clk edge after rst_n fell");
+    last_word_meets_reset(1, 2, "last report word on the second clk edge after rst_n fell");
+    arm_case(1);
+    run_case(1, 1'b0);
+
     note("clk-domain reads inside rst_n");
     fork
       core_reset_now(80);
@@ -1978,6 +2045,37 @@ module csie_tb;
       if (resp === SLVERR && data !== 32'h0) fail($sformatf("SLVERR read of %h with data %h", addr, data));
       if (addr == A_ID && resp === OKAY && data !== ID_VALUE) fail($sformatf("ID read %h", data));
     end
+  endtask
+
+  // offers a request after an axi_clk edge and, once the slave shows ready, lets axi_rst_n fall before the next
+  // axi_clk edge; the negedge of axi_rst_n drops every valid in the same time step, so nothing is transferred
+  task automatic withdraw_by_axi_reset(input bit write, input logic [13:0] addr, input logic [31:0] data, input string what);
+    bit ready;
+    @(axi_drive_ev);
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    if (write) begin
+      s_axi_awaddr = addr;
+      s_axi_wdata = data;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+    end else begin
+      s_axi_araddr = addr;
+      s_axi_arvalid = 1'b1;
+    end
+    ready = 1'b0;
+    for (int waited = 0; waited < 20 && !ready; waited++) begin
+      @(axi_sample_ev);
+      if (write ? (s_axi_awready === 1'b1 || s_axi_wready === 1'b1) : s_axi_arready === 1'b1) begin
+        fail({what, ": ready already high at a sample point, so the request was transferred"});
+        break;
+      end
+      @(axi_drive_ev);
+      ready = write ? (s_axi_awready === 1'b1 && s_axi_wready === 1'b1) : s_axi_arready === 1'b1;
+    end
+    if (!ready) fail({what, ": ready not raised within 20 axi_clk cycles"});
+    pulse_reset(1'b0, 1'b1, 0, 10);
   endtask
 
   task automatic test_reset_axi();
@@ -2021,6 +2119,33 @@ module csie_tb;
     if (resp !== 2'b11) fail($sformatf("held write answered %b across axi_rst_n", resp));
     check_fall_edges(1'b0, 3, "bvalid");
     check_read(A_SCALE, 32'h0, 32'hFFFF_FFFF, "SCALE after axi_rst_n");
+
+    note("a covariance read withdrawn with axi_rst_n after ARREADY rose leaves no response behind");
+    withdraw_by_axi_reset(1'b0, A_COV + 14'(8 * 43), 32'h0, "covariance read withdrawn with axi_rst_n");
+
+    // a stray response to the withdrawn read would show here as rvalid without an accepted read
+    wait_axi_cycles(40);
+    check_read(A_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after the withdrawn read");
+    check_status(0, 1'b0, 1'b0, 1'b0, "after the withdrawn read");
+    check_cov_entry(0, 43, "after the withdrawn read");
+    write_reg(A_SCALE, 32'h9);
+    check_read(A_SCALE, 32'h9, 32'hFFFF_FFFF, "SCALE written after the withdrawn read");
+    check_read(A_OCC_COUNT, 32'(occ_count_expected), 32'hFFFF_FFFF, "OCC_COUNT after the withdrawn read");
+
+    note("an arm write withdrawn with axi_rst_n after AWREADY and WREADY rose must not arm the block");
+    write_cfg(1);
+    check_read(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL before the withdrawn arm");
+    check_status(0, 1'b0, 1'b0, 1'b0, "before the withdrawn arm");
+    fork
+      watch_ready_low("arm write withdrawn with axi_rst_n");
+      begin
+        withdraw_by_axi_reset(1'b1, A_CTRL, 32'h7, "arm write withdrawn with axi_rst_n");
+        check_status(0, 1'b0, 1'b0, 1'b0, "arm write withdrawn with axi_rst_n");
+        check_read(A_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after the withdrawn arm");
+        wait_cycles(100);
+        stop_ready_watch();
+      end
+    join
 
     note("axi_rst_n alone keeps an armed copy, which runs once the block is enabled again");
     write_cfg(1);
