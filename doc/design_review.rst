@@ -174,8 +174,8 @@ or checks of the model (``model/check_model.py``) and of the flow.
        is accepted is taken or not by one clk edge, with no stated outcome
      - minor
      - the reset value corrected; the outcome stated in the interface
-       document's access rules (taken if the block is idle after the write
-       handshake edge or the clk edge after it, STATUS.armed shows it)
+       document's access rules (taken if the last report word is accepted
+       on or before the write's handshake edge, STATUS.armed shows it)
      - axi run (STATUS after reset, with the LANES field that the
        testbench reads back); the arm outcome is read from the RTL and is
        not tested on its own

@@ -160,10 +160,15 @@ situation                                           outcome
 write address and data in different cycles          the write waits for both
 write and read offered in the same cycle            the write is carried out first, so a read of
                                                     the same register returns the new value
-read of STATUS, OCC_COUNT or COV                    crosses to the clk domain and back; rvalid
-                                                    follows a few cycles later, and a COV read
-                                                    also waits LANES + 2 clk cycles on the
-                                                    readback bus (14 in csie, 18 in csie16)
+read of STATUS, OCC_COUNT or COV                    crosses to the clk domain and back. With A the
+                                                    clk edge of the address handshake, rvalid rises
+                                                    on clk edge A + 4 for an axi_clk register or an
+                                                    unmapped address, A + 6 for STATUS and
+                                                    OCC_COUNT, A + 8 for a refused COV read and
+                                                    A + LANES + 12 for an answered one (A + 24 in
+                                                    csie, A + 28 in csie16). bvalid rises on the
+                                                    fourth clk edge after the edge that accepts a
+                                                    write
 COV read in accumulate or beam                      SLVERR, data 0. The state is the one that the
                                                     read meets on the fourth clk edge after the
                                                     axi_clk edge A of its address handshake, so a
@@ -181,18 +186,25 @@ arm taken                                           STATUS.armed reads 1 by the 
                                                     response is given, and elem_ready rises within
                                                     PRB_START / 2 + 8 clk cycles of that response
                                                     when CTRL.enable is 1
-arm written as the last report word is accepted     taken if the block is back in idle after the
-                                                    axi_clk edge W that accepts the write or after
-                                                    the clk edge that follows W; otherwise no
-                                                    effect. STATUS.armed shows the outcome, and a
+arm written as the last report word is accepted     taken if the last report word is accepted on
+                                                    or before the axi_clk edge W that accepts the
+                                                    write; otherwise no effect. STATUS.armed
+                                                    shows the outcome, and a
                                                     second arm is harmless, so software that arms
                                                     before IRQ_STATUS.done reads STATUS.armed and
                                                     arms again when it is 0
 any clk-domain access while rst_n is asserted       SLVERR, data 0
 clk-domain access pending when rst_n is asserted    SLVERR, never carried out
-access in progress when axi_rst_n is asserted       dropped; no response
-IRQ_STATUS write with bit 0 set                     clears done; a done event in the same cycle
-                                                    wins
+access in progress when axi_rst_n is asserted       a write accepted before the pin falls is
+                                                    carried out, an arm included. A response not
+                                                    raised by the first axi_clk edge after the
+                                                    fall is never given. A request that has not
+                                                    transferred has no effect
+IRQ_STATUS write with bit 0 set                     clears done. A clear accepted on axi_clk edge
+                                                    W keeps done for an occasion whose last
+                                                    report word is accepted on clk edge W - 2 or
+                                                    later, and clears it for one accepted on
+                                                    W - 3 or earlier
 ==================================================  ==============================================
 
 Report words

@@ -331,7 +331,8 @@ AXI covariance read in accumulate or beam      SLVERR, data 0
 AXI covariance read in idle, delay or report   the entry as last written
 =============================================  ====================================================
 
-len_error is cleared at the first beat of the next occasion. A source that
+len_error is cleared at the first beat of the next occasion, and set again
+when that beat carries elem_last. A source that
 stops early leaves the block in accumulate until rst_n.
 
 Clocks and resets
@@ -370,11 +371,14 @@ a clock edge only.
 reset      minimum length                effect of this reset alone
 =========  ============================  ===================================================
 rst_n      16 clk cycles, clocks         the occasion is abandoned and the block is idle and
-           running                       not armed; no report word is sent;
+           running                       not armed; no report word is sent; an occasion
+                                         whose last report word has been accepted,
+                                         including on the first two clk edges after the
+                                         pin falls, sets IRQ_STATUS.done;
                                          the covariance and subband contents are undefined
                                          until the next occasion's report; STATUS (but
-                                         its LANES field), OCC_COUNT and len_error are
-                                         cleared; a pending AXI
+                                         its LANES and cfg_error fields), OCC_COUNT and
+                                         len_error are cleared; a pending AXI
                                          access to the clk domain is answered SLVERR, and
                                          every such access is answered SLVERR while rst_n is
                                          asserted; the configuration registers are kept,
