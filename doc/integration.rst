@@ -49,8 +49,10 @@ release (run)                clock     SS                 FF
 ===========================  ========  =================  =================
 1.0 (run 14), 1.1 (run 16)   clk       226.5 to 281.3 ps  144.4 to 178.8 ps
 1.0 (run 14), 1.1 (run 16)   axi_clk   240.3 to 253.8 ps  149.6 to 157.6 ps
-1.2 (run 18)                 clk       227.8 to 279.8 ps  144.0 to 174.4 ps
-1.2 (run 18)                 axi_clk   233.1 to 247.7 ps  146.4 to 156.3 ps
+1.2, 2.0 (run 18)            clk       227.8 to 279.8 ps  144.0 to 174.4 ps
+1.2, 2.0 (run 18)            axi_clk   233.1 to 247.7 ps  146.4 to 156.3 ps
+2.1 (run 25)                 clk       242.8 to 290.6 ps  152.6 to 182.0 ps
+2.1 (run 25)                 axi_clk   257.6 to 271.7 ps  160.4 to 168.8 ps
 ===========================  ========  =================  =================
 
 Resets
@@ -238,13 +240,13 @@ timing models and the pin file are also committed in ``views/``, each
 opening with a line that names its generator. The sign-off configuration
 lists them as rebuilt views, so the committed copies must equal the built
 ones. Two runs of ``make handoff`` on the layout of run 14 gave byte-identical
-files, in about 22 s each. From release 1.1 on, ``make handoff`` writes the
-views from the ECO layout (``build/eco``).
+files, in about 22 s each. The views are written from the routed layout in
+``build/pnr``; release 1.1's came from its ECO layout (``build/eco``).
 
 ==============  ===================================================  ==================
 file            contents                                             make target
 ==============  ===================================================  ==================
-csie.gds        the full layout with the kit's cell layouts merged.  ``eco-gds``, copied
+csie.gds        the full layout with the kit's cell layouts merged.  ``gds``, copied
                 The SRAM abstracts have no layout of their own, so   by ``handoff``
                 the chip's SRAM layouts must be merged in.
 csie.lef        abstract with pins and obstructions                  ``handoff``,
@@ -255,7 +257,7 @@ csie_ff.lib     timing model at FF (0.77 V, 0 C)                     ``handoff``
                                                                      in ``views/``
 csie.v          flat Verilog netlist after scan stitching and        ``handoff``
                 routing, without fillers and taps
-csie.spef       parasitics extracted from the routed layout, for     ``eco-layout``,
+csie.spef       parasitics extracted from the routed layout, for     ``gds``,       
                 SS and FF alike                                      copied by ``handoff``
 csie_func.sdc,  each mode's constraints with every value resolved,   ``handoff``
 csie_shift.sdc  port delays against the register nearest the mean
@@ -446,6 +448,51 @@ out 7 to 12 ps earlier, which put clk's insertion outside the 10 ps that
 release 1.2 keeps to release 1.1's (run 18). A later fix that needs a new
 gate therefore still changes the base layers.
 
+Changes from release 2.0 to release 2.1
+---------------------------------------
+
+Release 2.1 repairs two faults at the ports in both macros (interface
+document, Access rules, and specification, Clocks and resets). An AXI
+request that has not transferred when axi_rst_n is asserted now has no
+effect, where release 2.0 carried out a write withdrawn after the slave had
+raised its ready outputs, an arm included. IRQ_STATUS.done is now set for
+every occasion whose last report word has been accepted, also when rst_n
+falls right after that word or the word moves on one of the two clk edges
+after the pin falls. The clear of IRQ_STATUS meets the done event on the
+same edges as before.
+
+Both macros are new layouts of the repaired RTL (run 25). csie's abstract
+and pin file are byte-identical to release 2.0's, and the timing models are
+new. Its clk tree is one level deeper, and axi_clk's tree is balanced to
+it, so the insertion rose (table under Clocks): against release 2.0 by 14.9
+and 10.9 ps (earliest and latest clk path) and by 24.6 and 24.0 ps on
+axi_clk at SS, and by 8.7, 7.7, 14.0 and 12.5 ps at FF. Against release
+1.1 both clk paths at FF and the latest at SS stay within 10 ps, while the
+earliest clk path at SS (+16.3 ps) and axi_clk (up to +17.9 ps at SS and
++11.2 ps at FF) do not. Release 2.1 therefore no longer keeps the insertion
+within 10 ps of release 1.1's, and the chip must balance to the figures
+above.
+Clock pin loads at SS: clk 2.89 fF (2.87), axi_clk 3.75 fF (4.00). Port
+figures at SS, worst slack against the budgets, with release 2.0's in
+parentheses: stream inputs 46.3 ps (52.7), stream outputs 92.9 ps (92.9),
+AXI inputs 253.9 ps (394.3), AXI outputs 351.9 ps (420.8); hold at the
+stream inputs 116.3 ps (103.8) and the AXI inputs 88.5 ps (80.8). At FF:
+stream inputs 212.4 ps (214.2), stream outputs 254.0 ps (259.1), hold at the
+stream inputs 43.8 ps (42.2) and AXI inputs 32.7 ps (32.0). Every port
+figure still meets its budget. The mean register clock
+arrival, the reference of the port budgets, moved with the trees: clk
+277.9 ps at SS and 175.4 ps at FF (263.4 and 166.0 in release 2.0),
+axi_clk 285.2 and 173.5 ps (262.2 and 160.9), from the sign-off of run 25.
+csie16's figures are in section csie16.
+
+Power for the chip's budget (TT, run 25): 169.0 mW in accumulate, the
+figure to budget; 44.8 mW idle with clocks running; 89.1 mW averaged over
+the workload run (the sign-off's figure). Static drop at the workload power
+(the sign-off's): 1.40% on VDD and 1.08% on VSS. At the accumulate power
+(``make ir-drop-accumulate``): 2.13% on VDD and 2.29% on VSS, within the
+2.5% share. Standard-cell leakage: 0.0928 mW at TT and 0.8325 mW at SS 100
+C.
+
 csie16
 ------
 
@@ -453,9 +500,9 @@ csie16
 csie's RTL and layout flow. Its top module csie16 holds csie at LANES = 16
 (instance u_csie) and has csie's ports, clocks, resets, port budgets and
 scan chains, so the sections above hold for it except where this section
-says otherwise. The figures of this section come from its closure layout (runs 21 and
-22, commit ed3f62d's flow) and from the views written from that layout. Release 2.0
-(run 23, signed off in run 24) is the same layout, rebuilt from a clean clone with the same DEF and views.
+says otherwise. The figures of this section come from its layout of release 2.1
+(run 25), a new layout of the repaired RTL through the flow of its closure layout
+(runs 21 and 22), and from the views written from it.
 
 Views
 ~~~~~
@@ -532,8 +579,8 @@ to land on over the width of the block. The block's share of the static IR
 drop stays 2.5 % of the supply, with the SRAM powers under Supply (16
 fakeregfile_64x64 at 1.5 mW each and 4 fakeram_256x128 at 4.0 mW each).
 
-Figures of the closure layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures of the layout
+~~~~~~~~~~~~~~~~~~~~~
 
 Power is at TT (0.7 V, 25 C), with each SRAM at its Liberty power plus the
 specified figure, as the sign-off counts it. In the accumulate window every
@@ -551,34 +598,34 @@ and minimum output delay), with the worst port in parentheses.
 ========================================  ==========================================================  ==============================
 figure                                    value                                                       source
 ========================================  ==========================================================  ==============================
-power, workload run                       100.7 mW, 75.1 mW of it SRAMs                               run 22, sign-off
-static drop, workload power               1.11 %                                                      run 22, sign-off
-clk mean register arrival, SS / FF        277.9 / 177.5 ps                                            run 22, sign-off
-power, accumulate window                  219.27 mW                                                   run 22, ``power-windows``
-power, idle (readback window)             53.63 mW                                                    run 22, ``power-windows``
-leakage, standard cells, TT               0.1031 mW                                                   run 22, ``leakage-by-vt``
-leakage, standard cells, SS 100 C         0.933 mW                                                    run 22, ``leakage-by-vt``
-leakage, SRAM models, TT and SS           2.578 mW                                                    run 22, ``leakage-by-vt``
-static drop, accumulate power             1.90 % VDD, 1.96 % VSS                                      run 22, ``ir-drop-accumulate``
-clk insertion, SS                         230.6 to 293.6 ps                                           run 22 views
-clk insertion, FF                         149.4 to 193.2 ps                                           run 22 views
-axi_clk insertion, SS                     255.5 to 271.6 ps                                           run 22 views
-axi_clk insertion, FF                     158.8 to 169.3 ps                                           run 22 views
-clock pin load, SS                        clk 2.67 fF, axi_clk 3.30 fF                                run 22 views
-clock pin load, FF                        clk 3.13 fF, axi_clk 3.75 fF                                run 22 views
-stream inputs, setup, SS / FF             +61.1 ps (rpt_ready) / +214.8 ps (elem_valid)               run 22 views
-stream inputs, hold, SS / FF              +108.8 ps (elem_data[95]) / +51.8 ps (elem_data[95])        run 22 views
-stream outputs, delay, SS / FF            +119.9 ps (elem_ready) / +283.2 ps (elem_ready)             run 22 views
-stream outputs, min delay, SS / FF        +106.7 ps (scan_out[15]) / +55.5 ps (scan_out[15])          run 22 views
-AXI inputs, setup, SS / FF                +362.0 ps (s_axi_awvalid) / +543.5 ps (s_axi_awvalid)       run 22 views
-AXI inputs, hold, SS / FF                 +73.1 ps (s_axi_wdata[29]) / +30.3 ps (s_axi_wstrb[1])      run 22 views
-AXI outputs, delay, SS / FF               +333.0 ps (s_axi_awready) / +533.4 ps (s_axi_awready)       run 22 views
-AXI outputs, min delay, SS / FF           +101.2 ps (s_axi_rdata[30]) / +48.0 ps (s_axi_rdata[30])    run 22 views
-scan_in[0], setup and hold, SS            +1001.9 ps, +91.0 ps                                        run 22 views
-scan_in[0], setup and hold, FF            +1082.8 ps, +34.9 ps                                        run 22 views
-scan_out[0], delay and min delay, SS      +1007.8 ps, +142.3 ps                                       run 22 views
-scan_out[0], delay and min delay, FF      +1086.4 ps, +68.3 ps                                        run 22 views
-spare gates                               832 cells in 64 groups, 0.98 % of the synthesized cells     run 21d, spares report
+power, workload run                       100.7 mW, 75.1 mW of it SRAMs                               run 25, sign-off
+static drop, workload power               0.79 %                                                      run 25, sign-off
+clk mean register arrival, SS / FF        299.1 / 188.2 ps                                            run 25, sign-off
+power, accumulate window                  219.57 mW                                                   run 25, ``power-windows``
+power, idle (readback window)             53.61 mW                                                    run 25, ``power-windows``
+leakage, standard cells, TT               0.1042 mW                                                   run 25, ``leakage-by-vt``
+leakage, standard cells, SS 100 C         0.941 mW                                                    run 25, ``leakage-by-vt``
+leakage, SRAM models, TT and SS           2.578 mW                                                    run 25, ``leakage-by-vt``
+static drop, accumulate power             1.90 % VDD, 1.96 % VSS                                      run 25, ``ir-drop-accumulate``
+clk insertion, SS                         233.2 to 309.4 ps                                           run 25 views
+clk insertion, FF                         151.3 to 203.0 ps                                           run 25 views
+axi_clk insertion, SS                     258.7 to 272.7 ps                                           run 25 views
+axi_clk insertion, FF                     161.8 to 170.0 ps                                           run 25 views
+clock pin load, SS                        clk 2.65 fF, axi_clk 4.26 fF                                run 25 views
+clock pin load, FF                        clk 3.10 fF, axi_clk 4.72 fF                                run 25 views
+stream inputs, setup, SS / FF             +74.7 ps (elem_valid) / +234.7 ps (elem_valid)              run 25 views
+stream inputs, hold, SS / FF              +118.1 ps (scan_in[3]) / +54.2 ps (elem_data[11])           run 25 views
+stream outputs, delay, SS / FF            +89.1 ps (scan_out[2]) / +259.3 ps (elem_ready)             run 25 views
+stream outputs, min delay, SS / FF        +148.4 ps (scan_out[13]) / +73.4 ps (scan_out[13])          run 25 views
+AXI inputs, setup, SS / FF                +254.8 ps (s_axi_awvalid) / +488.7 ps (s_axi_awvalid)       run 25 views
+AXI inputs, hold, SS / FF                 +82.5 ps (s_axi_wstrb[1]) / +31.1 ps (s_axi_araddr[11])     run 25 views
+AXI outputs, delay, SS / FF               +360.4 ps (s_axi_awready) / +550.6 ps (s_axi_awready)       run 25 views
+AXI outputs, min delay, SS / FF           +102.6 ps (s_axi_rdata[31]) / +49.2 ps (s_axi_rdata[28])    run 25 views
+scan_in[0], setup and hold, SS            +995.1 ps, +94.7 ps                                         run 25 views
+scan_in[0], setup and hold, FF            +1079.5 ps, +35.2 ps                                        run 25 views
+scan_out[0], delay and min delay, SS      +1020.9 ps, +126.2 ps                                       run 25 views
+scan_out[0], delay and min delay, FF      +1090.6 ps, +61.4 ps                                        run 25 views
+spare gates                               845 cells in 65 groups, 0.98 % of the 86,331 placed cells   run 25, spares report
 ========================================  ==========================================================  ==============================
 
 The stream groups include scan_in[15:1] and scan_out[15:1]. Every port
@@ -646,8 +693,8 @@ outline                             239.868 x 149.850 um  250.884 x 156.870 um
 pin positions                       csie_pins.csv         csie16_pins.csv
 M8 and M9 mesh pitch, straps        21.6 um, 11 each      10.8 um, 23 each
 spare gates                         none                  see Spare gates
-power, drop, clock insertion and    Supply, Clocks,       Figures of run 20
-port slacks                         Reading of the views
+power, drop, clock insertion and    Clocks, Changes from  Figures of the layout
+port slacks                         release 2.0 to 2.1
 ==================================  ====================  ====================
 
 Software that derives the lane count or the readback time must read

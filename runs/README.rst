@@ -4,9 +4,9 @@ Layout runs
 Each run that decided something about the floorplan or the placement has a record here. The table
 ``runs.csv`` holds the main figures of every run, and ``csie_placed.png`` is the placed layout of
 runs 14 and 15, drawn from its DEF by ``make picture`` (``flow/picture.tcl``). Cell area is that of the standard cells without taps.
-``csie_routed.png`` is the final layout of run 18, the layout of release 1.2, written by ``make picture-routed``
+``csie_routed.png`` is the final layout of run 25, the layout of release 2.1, written by ``make picture-routed``
 (``flow/picture_routed.tcl``) from its DEF. ``csie16_placed.png`` and ``csie16_routed.png`` are csie16's
-placed layout of run 19 and routed closure layout of runs 21d, 22 and 23 (release 2.0), drawn by ``make csie16-picture`` and ``make
+placed layout of run 19 and routed layout of run 25 (release 2.1), drawn by ``make csie16-picture`` and ``make
 csie16-picture-routed``.
 
 =======================  ======================================================================
@@ -32,6 +32,7 @@ record                   subject
 22_csie16_signoff        run 22, csie16: sign-off of the closure layout, SIGNOFF OPEN (rtl, record)
 23_release_2_0           run 23, both macros from a clean clone, register comparison, release runs, release 2.0
 24_release_2_0_signed    run 24, the register comparison queued for tool slots; both release runs at 15 slots, SIGNOFF PASS
+25_release_2_1           run 25, AXI handshake and done event repaired, flow gate on opens, new layouts, SIGNOFF PASS, release 2.1
 =======================  ======================================================================
 
 Up to run 05, timing in these records is at the slow corner in func mode, with ideal clocks and wires estimated from

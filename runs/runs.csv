@@ -51,3 +51,5 @@ run,netlist_cells,stage,wns_ps,tns_ps,hold_wns_ps,route_overflow,drc,utilization
 23_release_2_0_csie16,84758,sign-off,10.0,0.0,3.5,0,0,68.5,16237.8
 24_release_2_0_signed_csie,78777,sign-off,4.9,0.0,2.6,0,0,68.1,14777.6
 24_release_2_0_signed_csie16,84758,sign-off,10.0,0.0,3.5,0,0,68.5,16237.8
+25_release_2_1_csie,80294,sign-off,8.9,0.0,2.0,0,0,68.1,14776.0
+25_release_2_1_csie16,84907,sign-off,11.1,0.0,4.2,0,0,68.6,16303.7
